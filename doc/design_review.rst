@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by reading it against
+the requirements and working concrete cases through it. The table keeps every fault that
+held for the plan, with its fix and the test or run that covers it. A row whose test does
+not exist yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Fields were paired by parity alone. When reader 2's Q burst of one wedge never came,
+       every later wedge paired the Q of one wedge with the N of the next, at full weight and
+       without a flag. A capture reset between the bursts did the same.
+     - serious
+     - The burst tag ``rc_burst`` selects the buffer, each field carries its wedge number,
+       and unpaired fields and stale metric results are discarded and counted.
+     - bench run ``test=drop_q``
+   * - R2
+     - The sample clock's test mux and reset synchronizers sat at the west end while the
+       switch sat at the north centre. The detour added 110 to 180 ps of insertion, over the
+       350 ps limit, and more hold padding on every sample input.
+     - serious
+     - The sample test mux and the sample domain's reset synchronizers stand beside the
+       switch at the north centre, and ``scan_clk`` is routed there.
+     - floorplan check in CI; the insertion and skew script after the clock tree (not
+       written yet)
+   * - R3
+     - The switch's synchronizer flip-flops were in the scan chains, but they are clocked
+       ahead of every test mux, so a chain through them stopped shifting.
+     - serious
+     - The switch's synchronizer and enable flip-flops and the reset synchronizers are
+       the only non-scan flip-flops.
+     - scan shift simulation through every chain (not written yet)
+   * - R4
+     - A core reset that cleared the switch's enables stopped the sample clock in the middle
+       of a field, and after release the core read the buffer of before the reset. Forcing
+       A on and B off instead gave a 250 ps low phase in mode B.
+     - serious
+     - The switch has no reset, and the zone register's reset value reaches it like any rate
+       change. The core side of capture stays in reset until the sample side has left it.
+     - bench run ``test=resets``; switch bench with core resets during a switch
+   * - R5
+     - A zone write during a field or during a switch lost sample words or made a runt
+       phase of 100 ps.
+     - serious
+     - A rate is applied only when the previous switch has completed and every capture unit
+       is paused between wedges. ``STATUS.pending`` shows the wait.
+     - switch bench (200 switches); bench run ``test=zone_rate``; the 200-switch netlist
+       test (not written yet)
+   * - R6
+     - A 32-bit table write committed a stale staged half into the neighbouring entry, and
+       ``WSTRB`` was ignored.
+     - serious
+     - Every firmware write to a 64-bit macro word is a read-modify-write in the port that
+       changes only the strobed bytes.
+     - bench run ``test=tables``
+   * - R7
+     - One pair's port could not make the 4:1 macro select, since a reader's four macros
+       stand on both sides of the capture buffers.
+     - moderate
+     - Each port selects within its pair and drives zero when the access is not for it. The
+       solver ORs a reader's two ports.
+     - bench runs ``test=zones`` and ``test=workload``
+   * - R8
+     - The metric waited for four bins while the correlator makes two per wedge.
+     - moderate
+     - The metric takes the I and Q of burst N and of burst Q.
+     - bench run ``test=workload`` against the reference model
+   * - R9
+     - Stacked, the log and offset macros are 105.6 um tall in a 92.4 um core.
+     - moderate
+     - The log stands alone at the east end, and the offset macro at the south edge beside
+       the solver.
+     - floorplan check in CI; the macro check of the early and full sign-off runs
+   * - R10
+     - With LVT clock cells, core_clk's insertion was estimated at 366 ps, 384 ps derated.
+     - moderate
+     - SLVT clock buffers and clock gates, a clock gate strong enough for its leaf, and the
+       trunk on M6.
+     - insertion and skew script after the clock tree (not written yet)
+   * - R11
+     - A hand-built trunk with ``-clk_nets`` left gated branches unbalanced (84 ps of skew
+       with 72 gates on this kit).
+     - moderate
+     - Every net below the trunk taps, gated ones included, goes to the tree builder.
+     - skew script after the clock tree (not written yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Each capture unit counted its own wedges. A reader that missed one wedge sent numbers
+       one behind from then on, so its results were discarded as stale for good. A capture
+       reset that cleared the counts did the same to all readers.
+     - serious
+     - One wedge counter in the sample domain numbers the wedges for all readers. It advances
+       on the first gate after a programmable quiet gap, and the capture reset does not
+       clear it.
+     - bench run ``test=missed_wedge``
+   * - S2
+     - The core saw a burst's rising gate only after its synchronizer, so it could change the
+       select under a burst that had just begun. The field lost words across the switch.
+     - serious
+     - The select changes only after the sample side acknowledges a pause request, which it
+       does only between wedges with no field open and no hand-over outstanding. The read
+       channel starts no wedge while ``STATUS.pending`` is 1.
+     - bench run ``test=zone_rate``
+   * - S3
+     - Only the select was deferred. A zone write during the correlation of burst Q changed
+       its frequency word, and the solver read the new zone's tables for the old wedge.
+     - serious
+     - Zone, rate and frequency words are applied together at the pause, and the correlator
+       latches the applied context with each field. The context travels with the wedge to
+       the solver.
+     - bench run ``test=zone_rate``
+   * - S4
+     - Reset synchronizer outputs fall asynchronously but feed synchronous-reset flip-flops.
+       An ``aclk_rst_n`` assertion just before a table write launched a request with some
+       address bits cleared, and the core wrote a wrong table word.
+     - serious
+     - Each reset synchronizer ends in two plain flip-flops on the same clock, and every
+       synchronous reset comes from the last one, so the assertion is timed as well.
+     - structure of ``sbd_reset_sync``; bench run ``test=resets``; setup and hold of the
+       reset paths in the timing check
+   * - S5
+     - A core reset during a rate switch returned the select to A while side B still held the
+       old select. Both enables rose, and the output had a low phase of 275 ps.
+     - serious
+     - A filter without reset passes the select to the switch only after it has been
+       steady for 16 core cycles, longer than any switch.
+     - switch bench with core resets during a switch

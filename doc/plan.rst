@@ -1,0 +1,532 @@
+Mondulkiri-SBD specification
+============================
+
+Mondulkiri-SBD demodulates the null-phase servo bursts of three readers and fits one head
+position per servo wedge. The block is one flat hardened level, ``mondulkiri_sbd``, in ASAP7
+with a 1.125 GHz core clock at SS 0.63 V 100 C. The read channel to the north delivers two
+8-bit samples per reader per sample clock. The servo controller to the south takes a 48-bit
+result per wedge and reads the wedge log and loads the tables over AXI4-Lite.
+
+Data flow
+---------
+
+Each reader ``r`` (0 to 2) has its own capture unit, correlator and metric unit. One solver
+serves all three readers.
+
+1. The read channel raises ``rc_gate[r]`` for each burst of a wedge and marks the burst with
+   ``rc_burst[r]`` (0 for burst N, 1 for burst Q). The capture unit packs four beats of
+   ``rc_smpr`` into one 64-bit word and writes burst N into buffer 0 and burst Q into
+   buffer 1.
+2. At the end of each field the capture unit hands the field to the core side with a
+   toggle handshake. The handed-over record holds the burst, the buffer slot, the length
+   and the wedge number.
+3. The correlator reads the field at ``CORR_WIDTH`` samples per core cycle and accumulates
+   the I and Q components of one DFT bin. It pairs the N and Q fields of one wedge.
+4. The metric unit turns the pair into a raw position, two burst amplitudes and a quality.
+5. The solver collects the three metric results of one wedge, reads the zone's offsets,
+   normalises the weights and runs up to four correction iterations through the twelve
+   correction macros. The result leaves on ``res_valid``/``res_data`` and enters the wedge
+   log in the same cycle.
+
+Wedge numbering
+~~~~~~~~~~~~~~~
+
+One 8-bit wedge counter in the sample domain numbers the wedges for all three readers. It
+counts sample cycles in which every registered gate is low. A rising gate of any reader
+after at least ``GAP.quiet`` such cycles advances the counter, and every field that starts
+from then on takes the new number. The counter and its quiet count are reset only by the
+sample domain reset, never by the capture reset (``CTRL.capture_reset``). The quiet count
+saturates at 255 and starts at 255, so the first wedge after reset is number 1.
+
+A reader that misses a whole wedge therefore keeps the common numbering, and its next field
+joins the next wedge.
+
+Field capture
+~~~~~~~~~~~~~
+
+A field is the run of beats for which the registered gate is high. It starts at a rising
+registered gate and takes its buffer from the registered burst tag of that first beat. Beat
+``k`` of the field (0 based) writes word ``k / 4`` of the field's slot, bytes
+``8*(k mod 4)`` onwards (two samples, the older one in the lower byte). A field holds at most
+64 beats (128 samples, 16 words). Further beats of the same field are not written.
+A field that ends with a partial word writes that word with zeros in the missing samples.
+
+Each buffer (``fakeregfile_64x64``) holds four slots of 16 words. The slot of a field is
+the low two bits of its wedge number, so the word address is ``{wedge[1:0], word[3:0]}``.
+
+A field is dropped, and counted in the handed-over drop count, when
+
+* its first beat was seen while the unit was paused or in capture reset,
+* it ends while the previous hand-over has not been acknowledged, or
+* its gate was already high when the unit left reset.
+
+Hand-over record
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - burst
+     - 1
+     - 0 for N (buffer 0), 1 for Q (buffer 1)
+   * - slot
+     - 2
+     - buffer slot, equal to ``wedge[1:0]``
+   * - beats
+     - 7
+     - field length in beats, 1 to 64 (samples = 2 x beats)
+   * - wedge
+     - 8
+     - wedge number
+   * - drops
+     - 4
+     - fields dropped since the previous hand-over, saturating at 15
+
+The sample side holds the record stable from the toggle until the core side's
+acknowledgement toggle has come back through its synchronizer. The core side acknowledges
+when the correlator takes the field.
+
+Correlator
+~~~~~~~~~~
+
+Samples are signed 8-bit values. The phase accumulator is 16 bits and starts at zero with
+the first sample of each field. Sample ``k`` has the phase ``p(k) = (k * F) mod 65536``,
+where ``F`` is ``freq_n`` for burst N and ``freq_q`` for burst Q, from the zone context that
+the correlator latched when it took the field.
+
+The sine table has 256 points per turn, indexed by ``p(k)[15:8]``:
+``sin8(i) = round(127 * sin(2 * pi * i / 256))`` and ``cos8(i) = sin8((i + 64) mod 256)``,
+with rounding half away from zero. A quarter table with symmetry gives exactly these values.
+
+For a field of ``L = 2 * beats`` samples:
+
+* ``I = sum over k < L of x(k) * cos8(p(k)[15:8])``
+* ``Q = sum over k < L of x(k) * sin8(p(k)[15:8])``
+
+Both are 24-bit two's complement values and never overflow (``|I| < 2**21``).
+
+The correlator reads one buffer word for each eight samples and processes ``CORR_WIDTH``
+samples per core cycle (2, 3 or 4). At a width of 3 it realigns the 8-sample words. A
+128-sample field takes 32 cycles of multiply at width 4.
+
+Pairing of N and Q
+^^^^^^^^^^^^^^^^^^
+
+The correlator keeps the last N result with its wedge number. A Q result whose wedge equals
+that of the held N result completes the pair, which goes to the metric unit with the wedge
+number and the zone context of the N field. An N result replaces a held N result, and the
+replaced one is counted as unpaired. A Q result with no held N result of the same wedge is
+counted as unpaired and discarded, and so is the held N result if its wedge differs.
+
+Metric
+~~~~~~
+
+Inputs are ``IN``, ``QN`` (burst N) and ``IQ``, ``QQ`` (burst Q), each 24-bit signed.
+
+* ``amp(I, Q) = max(|I|, |Q|) + (min(|I|, |Q|) >> 2)``
+* ``amp_n = min(amp(IN, QN) >> 6, 65535)`` and ``amp_q = min(amp(IQ, QQ) >> 6, 65535)``
+* ``den = |IN| + |IQ|``
+* ``quality = min(den >> 6, 65535)``
+* if ``den`` is zero, ``position = 0``; otherwise
+  ``q = min(floor(|IN| * 32768 / den), 32767)`` and ``position = q`` for ``IN >= 0``,
+  ``-q`` otherwise (16-bit two's complement)
+
+The division is a sequential restoring divider, one quotient bit per cycle.
+
+Solver
+~~~~~~
+
+Positions are 16-bit two's complement values on a circle (arithmetic modulo 65536). The
+64 table bins cover the whole circle, 1024 position units each.
+
+Wedge collection
+^^^^^^^^^^^^^^^^
+
+The solver remembers the last solved wedge ``L`` (0 after reset). A metric result is new
+when ``(wedge - L) mod 256`` lies from 1 to 127, and stale otherwise. Stale results are
+discarded and counted. While ``CTRL.enable`` is 0, every result is discarded without a
+count.
+
+The first new result opens the wedge ``W`` and starts the timeout counter. Results of ``W``
+fill the reader slots. A second result of one reader for ``W`` is stale. A new result of a
+later wedge closes ``W`` at once and is held until ``W`` is solved; it then opens the next
+wedge. ``W`` is solved when all three readers are present, or when ``TIMEOUT.cycles`` core
+cycles have passed since it opened (counted as a timeout). The zone of ``W`` is the zone
+context of its first result.
+
+Setup
+^^^^^
+
+The offset macro holds four 64-bit words per zone at word address ``{zone, k}``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word k
+     - Bits 15:0
+     - Bits 31:16
+     - Bits 47:32
+     - Bits 63:48
+   * - 0
+     - ``off0``
+     - ``off1``
+     - ``off2``
+     - unused
+   * - 1
+     - ``gain0``
+     - ``gain1``
+     - ``gain2``
+     - unused
+   * - 2
+     - ``floor0``
+     - ``floor1``
+     - ``floor2``
+     - unused
+   * - 3
+     - ``bias``
+     - unused
+     - unused
+     - unused
+
+Offsets and the bias are signed, gains are unsigned with 0x8000 equal to 1.0, and floors
+are unsigned amplitudes.
+
+For each reader ``r``, with ``p_r``, ``amp_n``, ``amp_q`` and ``quality`` from its metric
+result:
+
+* ``used_r`` is 1 when the reader is present and ``min(amp_n, amp_q) >= floor_r``
+* ``w_r = min((quality * gain_r) >> 15, 65535)`` when ``used_r``, else 0
+* ``S = w_0 + w_1 + w_2``; with ``S = 0`` the fit is not valid, no iteration runs and the
+  position is ``bias``
+* ``R = min(floor(2**24 / S), 2**24 - 1)``, from one sequential division
+* ``wn_r = min((w_r * R) >> 8, 65535)``
+* ``est_0 = (sum of wn_r * wrap16(p_r - off_r)) >> 16``, wrapped to 16 bits, where ``>>`` is
+  an arithmetic shift and ``wrap16`` takes the low 16 bits as a signed value
+
+Correction iterations
+^^^^^^^^^^^^^^^^^^^^^
+
+Iteration ``i`` (1 to ``CTRL.iterations + 1``) computes, for each reader:
+
+* ``u_r = wrap16(est + off_r)``, ``bin_r = u_r[15:10]``, ``frac_r = u_r[9:0]``
+* the correction entry of zone ``z`` and bin ``bin_r`` of reader ``r``: ``v`` in its low
+  half and ``s`` in its high half, both signed
+* ``e_r = v + ((s * frac_r) >> 10)``
+* ``x_r = wrap16(p_r - e_r - off_r)``
+
+and then ``est_new = wrap16((sum of wn_r * x_r) >> 16)``. The loop stops after the last
+iteration, or earlier when ``|wrap16(est_new - est)| < THRESH.value``, which sets the
+converged flag. Readers with ``wn_r = 0`` are computed and add nothing.
+
+The result position is ``wrap16(est + bias)``.
+
+Iteration pipeline
+^^^^^^^^^^^^^^^^^^
+
+One iteration takes exactly 10 core cycles, from the table address register to the new
+estimate, so four iterations take 40 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Unit
+   * - 1
+     - ``u_r``, bin and fraction, table address register
+     - solver
+   * - 2
+     - address flight register
+     - table port
+   * - 3
+     - macro access
+     - table macros
+   * - 4
+     - 2:1 macro select, half select, zero when not enabled, data register
+     - table port
+   * - 5
+     - OR of the reader's two table ports, data register
+     - solver
+   * - 6 to 7
+     - ``s * frac`` and the sum with ``v``
+     - solver
+   * - 8 to 9
+     - ``p_r - e_r - off_r`` and the product with ``wn_r``
+     - solver
+   * - 10
+     - sum of three readers, new estimate register and convergence test
+     - solver
+
+Result
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``res_data`` bits
+     - Field
+   * - 15:0
+     - position
+   * - 23:16
+     - quality, ``min(S >> 8, 255)``
+   * - 31:24
+     - amplitude, ``min((sum of amp_n + amp_q over present readers) >> 10, 255)``
+   * - 39:32
+     - wedge number
+   * - 42:40
+     - present readers
+   * - 45:43
+     - used readers
+   * - 46
+     - converged
+   * - 47
+     - fit valid (``S`` not zero)
+
+``res_valid`` is high for one core cycle with each result.
+
+Wedge log
+~~~~~~~~~
+
+The log is a ring of 256 records of 128 bits in ``fakeram_256x128``. Record ``n`` is written
+at ``LOG.next`` in the cycle of ``res_valid``, and ``LOG.next`` then advances by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record bits
+     - Field
+   * - 47:0
+     - ``res_data``
+   * - 52:48
+     - zone
+   * - 55:53
+     - iterations run (0 to 4)
+   * - 63:56
+     - zero
+   * - 79:64
+     - ``p_0``
+   * - 95:80
+     - ``p_1``
+   * - 111:96
+     - ``p_2``
+   * - 127:112
+     - ``est_0``
+
+Tables
+~~~~~~
+
+Reader ``r`` has four ``fakeram_256x64`` correction macros ``t0`` to ``t3``. Macro ``m``
+holds zones ``8m`` to ``8m+7``. The entry of zone ``z`` and bin ``b`` is in macro
+``z[4:3]`` at word ``{z[2:0], b[5:1]}``, low half for even ``b`` and high half for odd
+``b``. The entry holds the value in bits 15:0 and the slope in bits 31:16.
+
+Each pair of macros (``t0`` and ``t1``, or ``t2`` and ``t3``) has one table port. A port
+makes the 2:1 macro select and the half select, and drives zero when the access is not for
+its pair, so the solver ORs its reader's two ports.
+
+Every single-port macro is shared by one hardware client and firmware. The hardware client
+has priority, and a firmware access uses the next cycle in which the hardware does not use
+the macro. A firmware write of 32 bits is a read-modify-write: the port reads the word in
+one free cycle, merges the strobed bytes of the addressed half and writes the word in the
+next free cycle. No other byte changes. An iteration that reads an entry in the cycles of a
+firmware write to it sees either the whole old or the whole new word.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (ns)
+     - Use
+   * - ``core_clk``
+     - west
+     - 0.8889
+     - core logic, macros except the buffers' write side
+   * - ``aclk``
+     - west
+     - 1.7778
+     - bus slave; ``core_clk`` divided by 2 at the SoC, rising edges aligned
+   * - ``afe_a``
+     - north
+     - 1.000
+     - sample clock in mode A
+   * - ``afe_b``
+     - north
+     - 1.250
+     - sample clock in mode B
+   * - ``scan_clk``
+     - west
+     - 5.000
+     - scan shift
+
+``aclk`` and ``core_clk`` are one synchronous pair, so the bus handshake between them has
+no synchronizer and is timed as a single-cycle path.
+
+Sample clock switch
+~~~~~~~~~~~~~~~~~~~
+
+The switch selects ``afe_a`` (select 0) or ``afe_b`` (select 1). Each side synchronizes
+the select and the other side's enable in two flip-flop stages of its own clock, and its
+enable flip-flop on the falling edge of its clock takes
+``select_for_this_side AND NOT other_enable``. Each clock is gated by its enable in an AND
+cell, and an OR cell (``u_clock_or``) combines the two. None of these flip-flops has a
+reset. Because the not-selected side falls to zero first, the switch leaves any unknown
+start state within a few clocks.
+
+The select reaches the switch through a filter in ``core_clk`` without reset. The filter
+shifts the requested select into a 16-bit history and changes its output only when all 16
+bits agree. A core reset returns the requested select to A, and the filter passes that
+change 16 cycles later, after any switch in flight has completed. The core side sees the
+two enables through synchronizers of its own and reports the switch done when the enable of
+the filtered select is high and the other is low.
+
+A switch completes within eight cycles of the new clock, counted from the change of the
+filter output.
+
+Zone changes
+~~~~~~~~~~~~
+
+Firmware writes ``FREQ`` and ``ZONE``. Either write marks the staged zone context
+(``zone``, ``rate``, ``freq_n``, ``freq_q``) pending, and ``STATUS.pending`` reads 1. The
+register file then
+
+1. raises the pause request to the sample domain,
+2. waits for the pause acknowledgement, which the sample side gives only with every gate
+   low for at least ``GAP.quiet`` cycles, no field open and no hand-over outstanding,
+3. copies the staged context into the applied context in one cycle, and so requests the
+   rate,
+4. waits until the switch reports done for the applied rate,
+5. drops the pause request and waits for the acknowledgement to fall.
+
+``STATUS.pending`` clears in the last step. The read channel must start no wedge while
+``STATUS.pending`` is 1; a field that starts while the sample side is paused is dropped and
+counted. The correlator latches the applied context when it takes a field, and the context
+travels with the wedge through the metric unit and the solver. A write of new settings
+therefore never changes the context of a wedge that was captured before it.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Domain
+   * - core reset
+     - ``core_rst_n``
+     - ``core_clk`` logic, the register file, tables' ports, log
+   * - bus reset
+     - ``aclk_rst_n``
+     - bus slave
+   * - sample reset
+     - ``core_rst_n``
+     - wedge counter and pause logic in the sample domain
+   * - capture reset
+     - ``core_rst_n`` or ``CTRL.capture_reset``
+     - both sides of the three capture units
+
+Each reset is asserted asynchronously and released through ``sbd_reset_sync``: two
+flip-flops with asynchronous reset, then two plain flip-flops on the same clock. Every
+other flip-flop has a synchronous reset from the last stage, so both the assertion and the
+release reach the logic on a clock edge and are timed.
+
+The switch's flip-flops and filter have no reset. The core side of a capture unit stays in
+reset until it sees, through a synchronizer, that its sample side has left reset, so a
+buffer handed over before the reset is never read after it.
+
+While the core is in reset the bus slave holds ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` low. A transaction that a core reset interrupts completes with SLVERR.
+A bus reset alone ends the slave's transaction without a response; an operation that the
+register file has started still completes in the core.
+
+Registers
+---------
+
+Byte addresses are 16 bits and accesses are 32 bits wide. ``WSTRB`` applies to register
+writes. An access to an unmapped address, or a write to a read-only window, completes with
+SLVERR and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5BD0_0001
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - ``enable`` [0] (0), ``capture_reset`` [1] (0), ``iterations`` [5:4] (3, so four)
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - ``pending`` [0], ``rate`` [1] (applied), ``switch_done`` [2], ``last_wedge`` [15:8]
+   * - 0x000C
+     - ``ZONE``
+     - RW
+     - ``zone`` [4:0] (0), ``rate`` [8] (0 for ``afe_a``); staged
+   * - 0x0010
+     - ``FREQ``
+     - RW
+     - ``freq_n`` [15:0] (0), ``freq_q`` [31:16] (0); staged
+   * - 0x0014
+     - ``ZONE_APPLIED``
+     - RO
+     - as ``ZONE``
+   * - 0x0018
+     - ``FREQ_APPLIED``
+     - RO
+     - as ``FREQ``
+   * - 0x001C
+     - ``TIMEOUT``
+     - RW
+     - ``cycles`` [15:0] (1024)
+   * - 0x0020
+     - ``THRESH``
+     - RW
+     - ``value`` [15:0] (4)
+   * - 0x0024
+     - ``GAP``
+     - RW
+     - ``quiet`` [7:0] (32); change only while capture is in reset
+   * - 0x0028
+     - ``COUNTS``
+     - RO, write clears
+     - ``unpaired`` [7:0], ``stale`` [15:8], ``dropped`` [23:16], ``timeouts`` [31:24], each
+       saturating
+   * - 0x002C
+     - ``LOG``
+     - RO
+     - ``next`` [7:0]
+   * - 0x1000 to 0x13FF
+     - offset table
+     - RW
+     - word ``k`` of zone ``z`` at ``0x1000 + 8 * (4 * z + k)``, low half first
+   * - 0x2000 to 0x2FFF
+     - wedge log
+     - RO
+     - record ``n`` at ``0x2000 + 16 * n``, bits 31:0 first
+   * - 0x4000 to 0x9FFF
+     - correction tables
+     - RW
+     - entry of reader ``r``, zone ``z``, bin ``b`` at ``0x4000 + 0x2000 * r + 4 * (64 * z + b)``
+
+Test
+----
+
+Scan ports stand in the RTL. ``scan_out`` is tied low in the RTL, and the scan insertion
+connects each chain's last flip-flop through an AND with ``scan_mode``. Every clock gate
+(``sbd_clock_gate``) takes ``scan_en`` on its test enable. A test mux
+(``sbd_clock_test_mux``) in front of each tree root selects ``scan_clk`` when
+``scan_mode`` is 1.
