@@ -46,8 +46,8 @@ Field capture
 
 A field is the run of beats for which the registered gate is high. It starts at a rising
 registered gate and takes its buffer from the registered burst tag of that first beat. Beat
-``k`` of the field (0 based) writes word ``k / 4`` of the field's slot, bytes
-``8*(k mod 4)`` onwards (two samples, the older one in the lower byte). A field holds at most
+``k`` of the field (0 based) writes word ``k / 4`` of the field's slot, bits
+``16*(k mod 4)`` onwards (two samples, the older one in the lower byte). A field holds at most
 64 beats (128 samples, 16 words). Further beats of the same field are not written.
 A field that ends with a partial word writes that word with zeros in the missing samples.
 

@@ -1,0 +1,220 @@
+Mondulkiri-SBD interface
+========================
+
+The block has four interfaces: the read channel to the north, the result port and the
+AXI4-Lite slave to the south, and clocks, resets and scan at the west end. This page gives
+what is seen at the ports and registers, and the outcome wherever two requests can meet on
+one address or resource.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - bus clock, ``core_clk`` divided by 2 with rising edges aligned
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low; also resets the sample domain and capture
+   * - ``aclk_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - bus slave reset, active low
+   * - ``afe_a``, ``afe_b``
+     - in
+     - 1
+     -
+     - front-end synthesizer clocks, 1.0 GHz and 0.8 GHz
+   * - ``rc_smp0``, ``rc_smp1``, ``rc_smp2``
+     - in
+     - 16
+     - sample clock
+     - two samples of reader 0, 1, 2, the older in bits 7:0, signed
+   * - ``rc_gate``
+     - in
+     - 3
+     - sample clock
+     - burst gate of each reader
+   * - ``rc_burst``
+     - in
+     - 3
+     - sample clock
+     - burst tag of each reader: 0 for N, 1 for Q
+   * - ``res_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - one result in this cycle
+   * - ``res_data``
+     - out
+     - 48
+     - ``core_clk``
+     - result of one wedge
+   * - ``s_axi_*``
+     - in/out
+     -
+     - ``aclk``
+     - AXI4-Lite slave, 16-bit address, 32-bit data, ``*prot`` accepted and ignored
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 200 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``scan_clk`` at every clock root; 0 in mission mode
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - scan shift enable and clock gates' test enable; 0 in mission mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - ``scan_clk``
+     - eight scan chains; ``scan_out`` is low while ``scan_mode`` is 0
+
+The sample clock is ``afe_a`` while the applied rate is A and ``afe_b`` while it is B.
+Every AXI output is a flip-flop on ``aclk`` and every result output a flip-flop on
+``core_clk``, with no logic between the flip-flop and the pin.
+
+Read channel
+------------
+
+The read channel drives ``rc_smpN``, ``rc_gate`` and ``rc_burst`` from the active
+synthesizer clock, within 380 ps (mode A) or 475 ps (mode B) after its rising edge at the
+pin and no earlier than 60 ps (A) or 75 ps (B). The block samples them on every rising
+edge of the sample clock.
+
+A burst is the run of beats for which ``rc_gate[r]`` is high, at most 64 beats (128
+samples). ``rc_burst[r]`` is sampled with the first beat of the burst. Every wedge sends
+burst N and then burst Q on each reader, and between two wedges all three gates stay low
+for at least ``GAP.quiet`` sample cycles. The three readers' bursts of one wedge may start
+at different times, but no gate may rise for the next wedge until the quiet gap has
+passed. The read channel starts no wedge while ``STATUS.pending`` is 1.
+
+Result port
+-----------
+
+``res_valid`` is high for exactly one ``core_clk`` cycle per solved wedge, and ``res_data``
+is valid in that cycle. There is no back-pressure. Wedges are reported in the order in
+which they are solved, which is the order of their wedge numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - position, signed, 1024 units per table bin
+   * - 23:16
+     - quality, ``min(S >> 8, 255)``
+   * - 31:24
+     - amplitude, ``min((sum of amp_n + amp_q over present readers) >> 10, 255)``
+   * - 39:32
+     - wedge number
+   * - 42:40
+     - present readers (a metric result of this wedge arrived before the solve)
+   * - 45:43
+     - used readers (present and above the zone's amplitude floor)
+   * - 46
+     - converged before the last iteration, or at it
+   * - 47
+     - fit valid (the weight sum ``S`` is not zero)
+
+AXI4-Lite slave
+---------------
+
+The slave handles one transaction at a time. A write starts when both ``s_axi_awvalid`` and
+``s_axi_wvalid`` are high, and ``s_axi_awready`` and ``s_axi_wready`` are then high
+together for one cycle. A read starts on ``s_axi_arvalid`` with ``s_axi_arready`` high for
+one cycle. When a read and a write wait at once, they alternate, the write first after
+reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until their ready. Responses are
+OKAY (0) or SLVERR (2). The order between a read and a write that wait together is as
+above; otherwise transactions complete in the order accepted.
+
+The addresses and registers are in the specification (Registers). A register read returns
+the value after every earlier write. An access to a table, offset or log address takes some
+tens of core cycles, since it waits for a free macro cycle.
+
+Shared macros
+-------------
+
+Each correction, offset and log macro has one hardware client and firmware.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - correction macro
+     - solver read and firmware read or write in one cycle
+     - the solver's read goes first; the firmware access takes the next free cycle
+   * - correction entry
+     - firmware write and a solver iteration reading the same word
+     - the iteration reads the whole old word or the whole new word, never a mix; which
+       one depends on the cycle and is free
+   * - neighbouring entry
+     - firmware write to one half of a 64-bit word
+     - the other half and every unstrobed byte keep their values
+   * - offset macro
+     - the solver's setup reads and a firmware access
+     - as for the correction macros. A wedge whose setup reads come after a firmware write
+       uses the new value; the order between the two is free
+   * - log macro
+     - the solver's record write and a firmware read
+     - the write goes first; a read of the record being written returns the new record
+       if it comes after the write, and the old one otherwise; the order is free
+   * - zone context
+     - ``ZONE`` or ``FREQ`` write while a change is pending
+     - the staged value is replaced, and the latest staged value is applied at the next
+       pause
+   * - zone context
+     - ``ZONE`` or ``FREQ`` write while wedges are in the core
+     - every wedge keeps the context that was applied when its fields were taken
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``core_rst_n``
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low. A transaction
+       already accepted completes with SLVERR. ``res_valid`` is low. Samples are dropped.
+       Registers return to their reset values. The sample clock returns to ``afe_a``
+       16 core cycles after the assertion, through a normal switch.
+     - The first AXI transaction is accepted on the first ``aclk`` edge at which the core
+       is out of reset. Tables keep their contents.
+   * - ``aclk_rst_n``
+     - All AXI outputs are low. An accepted transaction gets no response. A register,
+       table or log operation that the register file has started completes in the core.
+     - The slave accepts a transaction in the first cycle after release.
+   * - ``CTRL.capture_reset``
+     - Samples are dropped. Fields handed over before the reset are never read. The wedge
+       counter keeps counting.
+     - The first field whose gate rises after release is captured. A field whose gate was
+       already high is dropped and counted.
