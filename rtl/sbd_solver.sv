@@ -47,13 +47,6 @@ module sbd_solver (
   localparam logic [5:0] STEP_NORMAL_LOAD = 6'd39;
   localparam logic [5:0] STEP_LOOP = 6'd42;
 
-  typedef enum logic [1:0] {
-    FW_IDLE,
-    FW_READ,
-    FW_MERGE,
-    FW_WRITE
-  } fw_state_t;
-
   logic        open;
   logic        busy;
   logic [7:0]  open_wedge;
@@ -140,10 +133,9 @@ module sbd_solver (
   logic [15:0] estimate_change;
   logic [15:0] estimate_start;
 
-  fw_state_t   fw_state;
   logic        fw_free;
   logic        fw_access;
-  logic        merge_clock;
+  logic        fw_write_access;
   logic [63:0] merged;
 
   // wedge collection
@@ -261,12 +253,11 @@ module sbd_solver (
   // offset macro, words 0 to 3 of the zone in the first four steps
   assign offset_read = busy && step[5:2] == 4'd0;
   assign fw_free = !offset_read;
-  assign fw_access = (fw_state == FW_READ || fw_state == FW_WRITE) && fw_free;
 
   sbd_sram_128x64 u_offset (
     .clk        (clk),
     .enable     (offset_read || fw_access),
-    .write      (!offset_read && fw_state == FW_WRITE),
+    .write      (!offset_read && fw_write_access),
     .address    (offset_read ? {open_zone, step[1:0]} : fw_offset_word),
     .write_data (merged),
     .read_data  (offset_data)
@@ -587,39 +578,22 @@ module sbd_solver (
   end
 
   // firmware read-modify-write of the offset macro
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      fw_state <= FW_IDLE;
-      fw_offset_done <= 1'b0;
-    end else begin
-      fw_offset_done <= (fw_state == FW_MERGE && !fw_offset_write) || (fw_state == FW_WRITE && fw_free);
-      case (fw_state)
-        FW_IDLE:  if (fw_offset_request) fw_state <= FW_READ;
-        FW_READ:  if (fw_free) fw_state <= FW_MERGE;
-        FW_MERGE: if (fw_offset_write) fw_state <= FW_WRITE;
-                  else fw_state <= FW_IDLE;
-        FW_WRITE: if (fw_free) fw_state <= FW_IDLE;
-      endcase
-    end
-  end
-
-  sbd_clock_gate u_merge_gate (
-    .clk         (clk),
-    .enable      (fw_state == FW_MERGE),
-    .test_enable (scan_en),
-    .gated_clk   (merge_clock)
+  sbd_rmw_port u_offset_rmw (
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .request      (fw_offset_request),
+    .write        (fw_offset_write),
+    .half         (fw_offset_half),
+    .wdata        (fw_offset_wdata),
+    .wstrb        (fw_offset_wstrb),
+    .free         (fw_free),
+    .read_word    (offset_data),
+    .access       (fw_access),
+    .write_access (fw_write_access),
+    .merged       (merged),
+    .done         (fw_offset_done),
+    .rdata        (fw_offset_rdata)
   );
-
-  for (genvar i = 0; i < 8; i++) begin : g_byte
-    always_ff @(posedge merge_clock) begin
-      if (fw_offset_write && fw_offset_wstrb[i % 4] && fw_offset_half == 1'(i / 4)) begin
-        merged[8*i +: 8] <= fw_offset_wdata[8*(i % 4) +: 8];
-      end else begin
-        merged[8*i +: 8] <= offset_data[8*i +: 8];
-      end
-    end
-  end
-
-  assign fw_offset_rdata = fw_offset_half ? merged[63:32] : merged[31:0];
 
 endmodule

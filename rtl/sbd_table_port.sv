@@ -20,14 +20,6 @@ module sbd_table_port #(
   output logic [31:0] fw_rdata
 );
 
-  typedef enum logic [1:0] {
-    FW_IDLE,
-    FW_READ,
-    FW_MERGE,
-    FW_WRITE
-  } fw_state_t;
-
-  fw_state_t   fw_state;
   logic        flight_valid;
   logic        flight_macro;
   logic [7:0]  flight_word;
@@ -37,9 +29,9 @@ module sbd_table_port #(
   logic        read_half;
   logic        data_valid;
   logic        data_clock;
-  logic        merge_clock;
   logic        fw_free;
   logic        fw_access;
+  logic        fw_write_access;
   logic [1:0]  hw_select;
   logic [1:0]  macro_enable;
   logic [1:0]  macro_write;
@@ -68,11 +60,10 @@ module sbd_table_port #(
   assign hw_select[0] = flight_valid && !flight_macro;
   assign hw_select[1] = flight_valid && flight_macro;
   assign fw_free = !hw_select[fw_macro];
-  assign fw_access = (fw_state == FW_READ || fw_state == FW_WRITE) && fw_free;
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     assign macro_enable[m] = hw_select[m] || (fw_access && fw_macro == m);
-    assign macro_write[m] = !hw_select[m] && fw_state == FW_WRITE;
+    assign macro_write[m] = !hw_select[m] && fw_write_access;
     assign macro_address[m] = hw_select[m] ? flight_word : fw_word;
 
     sbd_sram_256x64 u_macro (
@@ -122,41 +113,24 @@ module sbd_table_port #(
   end
 
   // firmware read-modify-write
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      fw_state <= FW_IDLE;
-      fw_done <= 1'b0;
-    end else begin
-      fw_done <= (fw_state == FW_MERGE && !fw_write) || (fw_state == FW_WRITE && fw_free);
-      case (fw_state)
-        FW_IDLE:  if (fw_request) fw_state <= FW_READ;
-        FW_READ:  if (fw_free) fw_state <= FW_MERGE;
-        FW_MERGE: if (fw_write) fw_state <= FW_WRITE;
-                  else fw_state <= FW_IDLE;
-        FW_WRITE: if (fw_free) fw_state <= FW_IDLE;
-      endcase
-    end
-  end
-
   assign fw_word_data = fw_macro ? macro_data[1] : macro_data[0];
 
-  sbd_clock_gate u_merge_gate (
-    .clk         (clk),
-    .enable      (fw_state == FW_MERGE),
-    .test_enable (scan_en),
-    .gated_clk   (merge_clock)
+  sbd_rmw_port u_rmw (
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .request      (fw_request),
+    .write        (fw_write),
+    .half         (fw_half),
+    .wdata        (fw_wdata),
+    .wstrb        (fw_wstrb),
+    .free         (fw_free),
+    .read_word    (fw_word_data),
+    .access       (fw_access),
+    .write_access (fw_write_access),
+    .merged       (merged),
+    .done         (fw_done),
+    .rdata        (fw_rdata)
   );
-
-  for (genvar i = 0; i < 8; i++) begin : g_byte
-    always_ff @(posedge merge_clock) begin
-      if (fw_write && fw_wstrb[i % 4] && fw_half == 1'(i / 4)) begin
-        merged[8*i +: 8] <= fw_wdata[8*(i % 4) +: 8];
-      end else begin
-        merged[8*i +: 8] <= fw_word_data[8*i +: 8];
-      end
-    end
-  end
-
-  assign fw_rdata = fw_half ? merged[63:32] : merged[31:0];
 
 endmodule
