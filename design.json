@@ -74,7 +74,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=tables",
+      "+test=drop_q",
+      "+test=zones",
+      "+test=zone_rate",
+      "+test=missed_wedge"
     ]
   },
   "spec": "doc/plan.rst",

@@ -152,9 +152,86 @@ reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until their ready. Respon
 OKAY (0) or SLVERR (2). The order between a read and a write that wait together is as
 above; otherwise transactions complete in the order accepted.
 
-The addresses and registers are in the specification (Registers). A register read returns
-the value after every earlier write. An access to a table, offset or log address takes some
+A register read returns the value after every earlier write. An access to a table, offset or log address takes some
 tens of core cycles, since it waits for a free macro cycle.
+
+Registers
+---------
+
+Byte addresses are 16 bits and accesses are 32 bits wide, and address bits 1:0 are ignored.
+``WSTRB`` applies to register and table writes. An access to an unmapped address, or a write
+to a read-only register or window, completes with SLVERR and changes nothing. Reserved bits
+read as 0. A write to ``ZONE`` or ``FREQ`` marks the context pending whatever its strobes,
+and a write to ``COUNTS`` clears the strobed bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5BD0_0001
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - ``enable`` [0] (0), ``capture_reset`` [1] (0), ``iterations`` [5:4] (3, so four)
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - ``pending`` [0], ``rate`` [1] (applied), ``switch_done`` [2], ``last_wedge`` [15:8]
+   * - 0x000C
+     - ``ZONE``
+     - RW
+     - ``zone`` [4:0] (0), ``rate`` [8] (0 for ``afe_a``); staged
+   * - 0x0010
+     - ``FREQ``
+     - RW
+     - ``freq_n`` [15:0] (0), ``freq_q`` [31:16] (0); staged
+   * - 0x0014
+     - ``ZONE_APPLIED``
+     - RO
+     - as ``ZONE``
+   * - 0x0018
+     - ``FREQ_APPLIED``
+     - RO
+     - as ``FREQ``
+   * - 0x001C
+     - ``TIMEOUT``
+     - RW
+     - ``cycles`` [15:0] (1024)
+   * - 0x0020
+     - ``THRESH``
+     - RW
+     - ``value`` [15:0] (4)
+   * - 0x0024
+     - ``GAP``
+     - RW
+     - ``quiet`` [7:0] (32); change only while capture is in reset
+   * - 0x0028
+     - ``COUNTS``
+     - RO, write clears
+     - ``unpaired`` [7:0], ``stale`` [15:8], ``dropped`` [23:16], ``timeouts`` [31:24], each
+       saturating
+   * - 0x002C
+     - ``LOG``
+     - RO
+     - ``next`` [7:0]
+   * - 0x1000 to 0x13FF
+     - offset table
+     - RW
+     - word ``k`` of zone ``z`` at ``0x1000 + 8 * (4 * z + k)``, low half first
+   * - 0x2000 to 0x2FFF
+     - wedge log
+     - RO
+     - record ``n`` at ``0x2000 + 16 * n``, bits 31:0 first
+   * - 0x4000 to 0x9FFF
+     - correction tables
+     - RW
+     - entry of reader ``r``, zone ``z``, bin ``b`` at ``0x4000 + 0x2000 * r + 4 * (64 * z + b)``
 
 Shared macros
 -------------
@@ -203,18 +280,23 @@ Resets
      - While asserted
      - After release
    * - ``core_rst_n``
-     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low. A transaction
-       already accepted completes with SLVERR. ``res_valid`` is low. Samples are dropped.
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from the first
+       ``aclk`` edge after the reset reaches the core. A transaction accepted before it
+       completes with SLVERR, unless the register file had already acknowledged it (then
+       OKAY). A table entry that an interrupted write addressed holds the old or the new
+       value. ``res_valid`` is low. Samples are dropped.
        Registers return to their reset values. The sample clock returns to ``afe_a``
        16 core cycles after the assertion, through a normal switch.
      - The first AXI transaction is accepted on the first ``aclk`` edge at which the core
        is out of reset. Tables keep their contents.
    * - ``aclk_rst_n``
-     - All AXI outputs are low. An accepted transaction gets no response. A register,
-       table or log operation that the register file has started completes in the core.
+     - All AXI outputs are low. An accepted transaction gets no response. A write whose
+       address and data were both accepted has started, and it completes in the core like
+       any register, table or log operation that the register file has started.
      - The slave accepts a transaction in the first cycle after release.
    * - ``CTRL.capture_reset``
      - Samples are dropped. Fields handed over before the reset are never read. The wedge
-       counter keeps counting.
+       counter keeps counting, so a capture reset in the middle of a wedge uses up that
+       wedge's number without a result.
      - The first field whose gate rises after release is captured. A field whose gate was
        already high is dropped and counted.

@@ -50,6 +50,7 @@ registered gate and takes its buffer from the registered burst tag of that first
 ``16*(k mod 4)`` onwards (two samples, the older one in the lower byte). A field holds at most
 64 beats (128 samples, 16 words). Further beats of the same field are not written.
 A field that ends with a partial word writes that word with zeros in the missing samples.
+A longer field is handed over as 64 beats, and only its first 128 samples are used.
 
 Each buffer (``fakeregfile_64x64``) holds four slots of 16 words. The slot of a field is
 the low two bits of its wedge number, so the word address is ``{wedge[1:0], word[3:0]}``.
@@ -151,11 +152,16 @@ discarded and counted. While ``CTRL.enable`` is 0, every result is discarded wit
 count.
 
 The first new result opens the wedge ``W`` and starts the timeout counter. Results of ``W``
-fill the reader slots. A second result of one reader for ``W`` is stale. A new result of a
-later wedge closes ``W`` at once and is held until ``W`` is solved; it then opens the next
-wedge. ``W`` is solved when all three readers are present, or when ``TIMEOUT.cycles`` core
-cycles have passed since it opened (counted as a timeout). The zone of ``W`` is the zone
-context of its first result.
+fill the reader slots. A second result of one reader for ``W`` is stale. A new result of
+another wedge closes ``W`` at once and is held until ``W`` is solved. It is then judged again
+against the new ``L``, so it either opens the next wedge or is stale. ``W`` is solved when
+all three readers are present, or when ``TIMEOUT.cycles`` core cycles have passed since it
+opened, which is counted as a timeout. A ``TIMEOUT.cycles`` of 0 acts as 1, and a close by
+another wedge in the cycle of the expiry is not a timeout. The zone of ``W`` is the zone
+context of its first result. When first results of several readers arrive in one cycle, the
+lowest reader sets ``W`` and the zone, and results of ``W`` are taken before a result of
+another wedge. Stale results are taken one per cycle, so each one is counted. The offsets
+are read when ``W`` closes.
 
 Setup
 ^^^^^
@@ -199,8 +205,8 @@ result:
 
 * ``used_r`` is 1 when the reader is present and ``min(amp_n, amp_q) >= floor_r``
 * ``w_r = min((quality * gain_r) >> 15, 65535)`` when ``used_r``, else 0
-* ``S = w_0 + w_1 + w_2``; with ``S = 0`` the fit is not valid, no iteration runs and the
-  position is ``bias``
+* ``S = w_0 + w_1 + w_2``; with ``S = 0`` the fit is not valid, ``est_0`` is 0, no iteration
+  runs, the converged flag is 0 and the position is ``bias``
 * ``R = min(floor(2**24 / S), 2**24 - 1)``, from one sequential division
 * ``wn_r = min((w_r * R) >> 8, 65535)``
 * ``est_0 = (sum of wn_r * wrap16(p_r - off_r)) >> 16``, wrapped to 16 bits, where ``>>`` is
@@ -218,8 +224,11 @@ Iteration ``i`` (1 to ``CTRL.iterations + 1``) computes, for each reader:
 * ``x_r = wrap16(p_r - e_r - off_r)``
 
 and then ``est_new = wrap16((sum of wn_r * x_r) >> 16)``. The loop stops after the last
-iteration, or earlier when ``|wrap16(est_new - est)| < THRESH.value``, which sets the
-converged flag. Readers with ``wn_r = 0`` are computed and add nothing.
+iteration, or earlier when ``|wrap16(est_new - est)| < THRESH.value``. That test sets the
+converged flag, also when it passes at the last iteration. Readers with ``wn_r = 0`` are
+computed and add nothing. ``est_0`` comes from a first pass through the same pipeline with
+the table reads off, since an idle table port reads as zero and ``x_r`` is then
+``wrap16(p_r - off_r)``.
 
 The result position is ``wrap16(est + bias)``.
 
@@ -257,35 +266,18 @@ estimate, so four iterations take 40 cycles.
      - ``p_r - e_r - off_r`` and the product with ``wn_r``
      - solver
    * - 10
-     - sum of three readers, new estimate register and convergence test
+     - sum of three readers, new estimate register
      - solver
+
+The convergence test on the new estimate is made in the next cycle, beside the next table
+address, so the result leaves one cycle after the last estimate.
 
 Result
 ^^^^^^
 
-.. list-table::
-   :header-rows: 1
-
-   * - ``res_data`` bits
-     - Field
-   * - 15:0
-     - position
-   * - 23:16
-     - quality, ``min(S >> 8, 255)``
-   * - 31:24
-     - amplitude, ``min((sum of amp_n + amp_q over present readers) >> 10, 255)``
-   * - 39:32
-     - wedge number
-   * - 42:40
-     - present readers
-   * - 45:43
-     - used readers
-   * - 46
-     - converged
-   * - 47
-     - fit valid (``S`` not zero)
-
-``res_valid`` is high for one core cycle with each result.
+The result, with the position ``wrap16(est + bias)``, the quality ``min(S >> 8, 255)`` and the
+amplitude ``min((sum of amp_n + amp_q over present readers) >> 10, 255)``, leaves on
+``res_data`` as the interface document gives it (Result port).
 
 Wedge log
 ~~~~~~~~~
@@ -307,7 +299,7 @@ at ``LOG.next`` in the cycle of ``res_valid``, and ``LOG.next`` then advances by
    * - 63:56
      - zero
    * - 79:64
-     - ``p_0``
+     - ``p_0``, or 0 when reader 0 is absent (likewise ``p_1`` and ``p_2``)
    * - 95:80
      - ``p_1``
    * - 111:96
@@ -445,82 +437,6 @@ While the core is in reset the bus slave holds ``s_axi_awready``, ``s_axi_wready
 ``s_axi_arready`` low. A transaction that a core reset interrupts completes with SLVERR.
 A bus reset alone ends the slave's transaction without a response; an operation that the
 register file has started still completes in the core.
-
-Registers
----------
-
-Byte addresses are 16 bits and accesses are 32 bits wide. ``WSTRB`` applies to register
-writes. An access to an unmapped address, or a write to a read-only window, completes with
-SLVERR and changes nothing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Fields (reset value)
-   * - 0x0000
-     - ``ID``
-     - RO
-     - 0x5BD0_0001
-   * - 0x0004
-     - ``CTRL``
-     - RW
-     - ``enable`` [0] (0), ``capture_reset`` [1] (0), ``iterations`` [5:4] (3, so four)
-   * - 0x0008
-     - ``STATUS``
-     - RO
-     - ``pending`` [0], ``rate`` [1] (applied), ``switch_done`` [2], ``last_wedge`` [15:8]
-   * - 0x000C
-     - ``ZONE``
-     - RW
-     - ``zone`` [4:0] (0), ``rate`` [8] (0 for ``afe_a``); staged
-   * - 0x0010
-     - ``FREQ``
-     - RW
-     - ``freq_n`` [15:0] (0), ``freq_q`` [31:16] (0); staged
-   * - 0x0014
-     - ``ZONE_APPLIED``
-     - RO
-     - as ``ZONE``
-   * - 0x0018
-     - ``FREQ_APPLIED``
-     - RO
-     - as ``FREQ``
-   * - 0x001C
-     - ``TIMEOUT``
-     - RW
-     - ``cycles`` [15:0] (1024)
-   * - 0x0020
-     - ``THRESH``
-     - RW
-     - ``value`` [15:0] (4)
-   * - 0x0024
-     - ``GAP``
-     - RW
-     - ``quiet`` [7:0] (32); change only while capture is in reset
-   * - 0x0028
-     - ``COUNTS``
-     - RO, write clears
-     - ``unpaired`` [7:0], ``stale`` [15:8], ``dropped`` [23:16], ``timeouts`` [31:24], each
-       saturating
-   * - 0x002C
-     - ``LOG``
-     - RO
-     - ``next`` [7:0]
-   * - 0x1000 to 0x13FF
-     - offset table
-     - RW
-     - word ``k`` of zone ``z`` at ``0x1000 + 8 * (4 * z + k)``, low half first
-   * - 0x2000 to 0x2FFF
-     - wedge log
-     - RO
-     - record ``n`` at ``0x2000 + 16 * n``, bits 31:0 first
-   * - 0x4000 to 0x9FFF
-     - correction tables
-     - RW
-     - entry of reader ``r``, zone ``z``, bin ``b`` at ``0x4000 + 0x2000 * r + 4 * (64 * z + b)``
 
 Test
 ----
