@@ -10,12 +10,13 @@ module mondulkiri_sbd_tb;
   localparam logic [7:0] OP_END = 8'h00, OP_WRITE = 8'h01, OP_READ = 8'h02, OP_POLL = 8'h03;
   localparam logic [7:0] OP_WEDGE = 8'h04, OP_WAIT_IDLE = 8'h05, OP_WAIT_RESULTS = 8'h06;
   localparam logic [7:0] OP_DELAY = 8'h07, OP_LOG_CHECK = 8'h08, OP_FIGURE = 8'h09;
-  localparam logic [7:0] OP_CORE_RESET = 8'h0A, OP_BUS_RESET = 8'h0B;
+  localparam logic [7:0] OP_CORE_RESET = 8'h0A, OP_BUS_RESET = 8'h0B, OP_HELD_RESPONSE = 8'h0C;
+  localparam logic [7:0] OP_FIELDS = 8'h0D, OP_SCAN = 8'h0E, OP_AFE_B = 8'h0F;
 
   localparam logic [15:0] ADDR_ID = 16'h0000, ADDR_LOG = 16'h002C;
   localparam logic [1:0] RESP_OKAY = 2'b00, RESP_SLVERR = 2'b10;
 
-  logic core_clk = 0, aclk = 0, afe_a = 0, afe_b = 0;
+  logic core_clk = 0, aclk = 0, afe_a = 0, afe_b = 0, scan_mode = 0;
   logic core_rst_n = 0, aclk_rst_n = 0;
   logic [2:0] rc_gate = '0, rc_burst = '0;
   logic [15:0] rc_smp [3] = '{default: '0};
@@ -42,7 +43,7 @@ module mondulkiri_sbd_tb;
     .s_axi_bresp(bresp), .s_axi_bvalid(bvalid), .s_axi_bready(bready),
     .s_axi_araddr(araddr), .s_axi_arprot(3'b000), .s_axi_arvalid(arvalid), .s_axi_arready(arready),
     .s_axi_rdata(rdata), .s_axi_rresp(rresp), .s_axi_rvalid(rvalid), .s_axi_rready(rready),
-    .scan_clk(1'b0), .scan_mode(1'b0), .scan_en(1'b0), .scan_in(8'h00), .scan_out(scan_out)
+    .scan_clk(1'b0), .scan_mode(scan_mode), .scan_en(1'b0), .scan_in(8'h00), .scan_out(scan_out)
   );
 
   string test_name = "workload";
@@ -84,9 +85,17 @@ module mondulkiri_sbd_tb;
     forever #0.5 afe_a = !afe_a;
   end
 
+  // afe_b keeps its phase while stopped, so it restarts on the same grid
+  bit afe_b_stopped = 0;
+
   initial begin
+    logic phase = 0;
     #0.291;
-    forever #0.625 afe_b = !afe_b;
+    forever begin
+      #0.625;
+      phase = !phase;
+      afe_b = phase && !afe_b_stopped;
+    end
   end
 
   longint cycle = 0;
@@ -147,10 +156,37 @@ module mondulkiri_sbd_tb;
     end
   endtask
 
+  // fields of one reader, each after its own low gap, then a low tail; the other gates fall
+  task automatic drive_fields(input logic [127:0] command);
+    int base, reader, beats, count, gap, after;
+    bit burst, rate;
+    base = int'(command[119:100]);
+    reader = int'(command[99:98]);
+    burst = command[97];
+    beats = int'(command[96:90]);
+    count = int'(command[89:82]);
+    gap = int'(command[81:74]);
+    after = int'(command[73:66]);
+    rate = command[31];
+    for (int field = 0; field < count; field++)
+      for (int t = 0; t < gap + beats; t++) begin
+        sample_edge(rate);
+        rc_gate = 3'(t >= gap) << reader;
+        rc_burst[reader] = burst;
+        rc_smp[reader] = t >= gap ? sample_memory[base + t - gap] : 16'($urandom);
+      end
+    for (int t = 0; t < after; t++) begin
+      sample_edge(rate);
+      rc_gate = '0;
+      rc_smp[reader] = 16'($urandom);
+    end
+  endtask
+
   initial begin
     forever begin
       wait (wedges_done != wedges_pushed);
-      drive_wedge(wedge_queue[wedges_done % 64]);
+      if (wedge_queue[wedges_done % 64][127:120] == OP_FIELDS) drive_fields(wedge_queue[wedges_done % 64]);
+      else drive_wedge(wedge_queue[wedges_done % 64]);
       wedges_done++;
     end
   end
@@ -195,6 +231,29 @@ module mondulkiri_sbd_tb;
   end
 
   // bus
+  logic read_waiting = 0, write_waiting = 0;
+  logic [31:0] waiting_rdata;
+  logic [1:0] waiting_rresp, waiting_bresp;
+
+  // a response must hold while it waits for ready, whatever happens in the core
+  always @(negedge aclk) begin
+    if (!aclk_rst_n || scan_mode) begin
+      read_waiting = 0;
+      write_waiting = 0;
+    end else begin
+      if (read_waiting && (rvalid !== 1'b1 || rdata !== waiting_rdata || rresp !== waiting_rresp))
+        fail($sformatf("read response %08h/%0d changed to %08h/%0d, valid %b, before rready", waiting_rdata,
+                       waiting_rresp, rdata, rresp, rvalid));
+      if (write_waiting && (bvalid !== 1'b1 || bresp !== waiting_bresp))
+        fail($sformatf("write response %0d changed to %0d, valid %b, before bready", waiting_bresp, bresp, bvalid));
+      read_waiting = rvalid === 1'b1 && !rready;
+      write_waiting = bvalid === 1'b1 && !bready;
+      waiting_rdata = rdata;
+      waiting_rresp = rresp;
+      waiting_bresp = bresp;
+    end
+  end
+
   task automatic bus_step();
     @(posedge aclk);
     #0.1;
@@ -402,6 +461,101 @@ module mondulkiri_sbd_tb;
     bready = 0;
   endtask
 
+  task automatic pulse_core_reset();
+    core_rst_n = 0;
+    for (int count = 0; count < 40; count++) begin
+      before_edge();
+      if (count >= 3 && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0))
+        fail("bus ready high during core reset");
+      bus_step();
+    end
+    core_rst_n = 1;
+    log_count = 0;
+    repeat (20) bus_step();
+  endtask
+
+  // a read of ID and then a write each wait with ready low while the core is reset; neither answer
+  // may change, and the write has already reached the entry
+  task automatic held_response_test(input logic [15:0] address, input logic [31:0] data);
+    int guard = 0;
+    logic [31:0] value;
+    logic [1:0] response;
+    araddr = ADDR_ID;
+    arvalid = 1;
+    rready = 0;
+    while (rvalid !== 1'b1) begin
+      bit ar_take;
+      before_edge();
+      ar_take = arvalid && arready;
+      bus_step();
+      if (ar_take) arvalid = 0;
+      if (++guard > 2000) abort("read ahead of the held response never answered");
+    end
+    repeat (4) bus_step();
+    pulse_core_reset();
+    rready = 1;
+    before_edge();
+    if (rvalid !== 1'b1 || rresp !== RESP_OKAY || rdata !== 32'h5BD0_0001)
+      fail($sformatf("held read answered %08h response %0d valid %b after the core reset", rdata, rresp, rvalid));
+    bus_step();
+    rready = 0;
+
+    awaddr = address;
+    wdata = data;
+    wstrb = 4'hF;
+    awvalid = 1;
+    wvalid = 1;
+    bready = 0;
+    guard = 0;
+    while (bvalid !== 1'b1) begin
+      bit aw_take, w_take;
+      before_edge();
+      aw_take = awvalid && awready;
+      w_take = wvalid && wready;
+      bus_step();
+      if (aw_take) awvalid = 0;
+      if (w_take) wvalid = 0;
+      if (++guard > 2000) abort("write ahead of the held response never answered");
+    end
+    repeat (4) bus_step();
+    pulse_core_reset();
+    bready = 1;
+    before_edge();
+    if (bvalid !== 1'b1 || bresp !== RESP_OKAY)
+      fail($sformatf("held write answered %0d valid %b after the core reset", bresp, bvalid));
+    bus_step();
+    bready = 0;
+
+    axi_read(address, value, response);
+    if (response !== RESP_OKAY || value !== data)
+      fail($sformatf("entry %04h reads %08h after the held write of %08h", address, value, data));
+  endtask
+
+  // switch scan_mode only while every clock is low, so that no root sees a false edge
+  task automatic all_clocks_low();
+    do @(negedge core_clk);
+    while (aclk || afe_a || afe_b);
+  endtask
+
+  // with scan_mode high every root takes scan_clk, which rests low here. the result in flight must not
+  // appear and a read of ID must wait until scan_mode falls
+  task automatic scan_test(input int cycles);
+    int results = expect_pointer;
+    all_clocks_low();
+    scan_mode = 1;
+    araddr = ADDR_ID;
+    arvalid = 1;
+    rready = 1;
+    repeat (cycles) @(posedge core_clk);
+    if (expect_pointer != results) fail("result with scan_mode high and scan_clk stopped");
+    if (arready !== 1'b0 || rvalid !== 1'b0) fail("bus handshake with scan_mode high and scan_clk stopped");
+
+    all_clocks_low();
+    scan_mode = 0;
+    bus_step();
+    check_read(ADDR_ID, 32'h5BD0_0001, 32'hFFFF_FFFF, RESP_OKAY);
+  endtask
+
   // latency runs from the last gate fall of a wedge to its res_valid. field_cycles compares full
   // fields with one-beat fields and iteration_cycles compares four iterations with one, at THRESH 0.
   // each side takes the shortest of its repeats because the crossing into core_clk varies by a cycle
@@ -451,7 +605,7 @@ module mondulkiri_sbd_tb;
             if (++polls > 3000) abort($sformatf("%04h never reads %08h", address, data));
           end while ((value & mask) != data);
         end
-        OP_WEDGE: begin
+        OP_WEDGE, OP_FIELDS: begin
           if (wedges_pushed - wedges_done >= 64) abort("wedge queue full");
           wedge_queue[wedges_pushed % 64] = command;
           wedges_pushed++;
@@ -474,6 +628,9 @@ module mondulkiri_sbd_tb;
         OP_FIGURE: figure(int'(command[119:112]), int'(command[111:104]), int'(command[31:16]), int'(command[15:0]));
         OP_CORE_RESET: core_reset_test(address, data, mask);
         OP_BUS_RESET: bus_reset_test(address, data, command[68]);
+        OP_HELD_RESPONSE: held_response_test(address, data);
+        OP_SCAN: scan_test(int'(command[31:0]));
+        OP_AFE_B: afe_b_stopped = command[0];
         OP_END: return;
         default: abort($sformatf("unknown command %02h at %0d", op, pc - 1));
       endcase

@@ -4,6 +4,7 @@ import sys
 import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+import gen_cases  # noqa: E402
 import sbd_model as model  # noqa: E402
 
 
@@ -198,3 +199,12 @@ def test_corrupted_expectation_fails():
     record = model.solve(9, 4, results, tables, iterations=3, threshold=4)["record"]
     corrupted = record ^ 1
     assert model.compare_records(corrupted, record) == []
+
+
+def test_drop_count_saturates_per_record():
+    scenario = gen_cases.Scenario("drops", 1, model.Tables())
+    scenario.fields(2, 1, 1, count=18, dropped=True)
+    assert scenario.drops[2] == 18
+    scenario.fields(2, 0, 1)
+    assert scenario.counts[2] == 15
+    assert scenario.drops[2] == 0
