@@ -1,0 +1,54 @@
+export DESIGN_NAME  := mondulkiri_sbd
+export FLOW_THREADS := 8
+export FLOW_DIR     := build/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# kit views
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+kit_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_$(2)_nldm_211120.lib.gz INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  OA_$(vt)_$(2)_nldm_211120.lib.gz SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(2)_nldm_220123.lib))
+
+export MACRO_NAMES  := fakeregfile_64x64 fakeram_256x64 fakeram7_128x64 fakeram_256x128
+export MACRO_LIBS   := $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+export MACRO_LEFS   := $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export SLOW_LIBS    := $(call kit_libs,LVT RVT SLVT,SS) $(MACRO_LIBS)
+export FAST_LIBS    := $(call kit_libs,LVT RVT SLVT,FF) $(MACRO_LIBS)
+
+# synthesis
+# Flops and clock cells are SLVT and the logic LVT or RVT, which keeps SLVT near the flop share.
+export VERILOG_FILES   ?= $(addprefix rtl/,$(notdir $(shell jq -r '.files[]' design.json)))
+export SYNTH_PERIOD_PS := 888.9
+export FLOP_LIB        := $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+export LOGIC_LIBS      := $(call kit_libs,LVT RVT,SS)
+export DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+export TIE_LOW_CELL    := TIELOx1_ASAP7_75t_L L
+export TIE_HIGH_CELL   := TIEHIx1_ASAP7_75t_L H
+export ABC_DRIVER_CELL := BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF     := 3.898
+
+# floorplan
+export CORE_UTILIZATION := 0.53
+export CORE_ASPECT      := 4.0
+export DIE_MARGIN       := 4.32
+export PLACE_SITE       := asap7sc7p5t
+export MACRO_HALO       := 2.16
+export MACRO_CHANNEL    := 18.0
+export PIN_PITCH        := 0.384
+export PIN_LAYER_NS     := M5
+export PIN_LAYER_WE     := M4
+export TAP_CELL         := TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE     := 25
+
+# scan
+export SCAN_CHAINS      := 8
+export SCAN_SKIP        := *reset_sync* u_switch/u_sync_* u_switch/enable_*
+
+# placement
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+export PLACE_DENSITY     := 0.62
+export CLOCK_WIRE_LAYER  := M5
