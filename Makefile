@@ -4,12 +4,16 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 OPENROAD_PYTHON := openroad -python -exit -no_splash -threads $(FLOW_THREADS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place early check-floorplan clean FORCE
+.PHONY: synth floorplan place cts route final gds early check-floorplan check-place function unit-tests ci test clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_report.txt $(FLOW_DIR)/place.png
+cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_report.txt
+route: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_report.txt
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 # A stage reruns when the hash of its inputs changes, since the checkout's file dates are new in every session.
 define input_hash
@@ -22,6 +26,11 @@ endef
 $(eval $(call input_hash,synth,$(VERILOG_FILES) flow/synth.tcl flow/config.mk))
 $(eval $(call input_hash,floorplan,flow/floorplan.tcl flow/floorplan.py flow/scan.py flow/pdn.tcl flow/config.mk $(CONSTRAINTS)))
 $(eval $(call input_hash,place,flow/place.tcl flow/sample_clock.py flow/scan.py flow/detail_place.tcl flow/report.tcl flow/config.mk $(CONSTRAINTS)))
+$(eval $(call input_hash,cts,flow/cts.tcl flow/config.mk $(CONSTRAINTS)))
+$(eval $(call input_hash,grt,flow/global_route.tcl flow/config.mk $(CONSTRAINTS)))
+$(eval $(call input_hash,drt,flow/detail_route.tcl flow/config.mk))
+$(eval $(call input_hash,final,flow/final.tcl flow/config.mk))
+$(eval $(call input_hash,gds,flow/gds.py flow/config.mk))
 
 define timed
 	@start=$$(date +%s); $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }; \
@@ -46,6 +55,40 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/place.hash
 	$(call timed,$(OPENROAD_PYTHON) flow/scan.py stitch,3_2_scan)
 	$(call timed,$(OPENROAD) flow/detail_place.tcl,3_3_detail_place)
 
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/cts.hash
+	$(call timed,$(OPENROAD) flow/cts.tcl,4_cts)
+
+# The router stops on any overflow, so a congested layout fails here.
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/grt.hash
+	$(call timed,$(OPENROAD) flow/global_route.tcl,5_1_grt)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/drt.hash
+	$(call timed,$(OPENROAD) flow/detail_route.tcl,5_2_route)
+	@echo "router violations: $$(grep -c '^violation type' $(FLOW_DIR)/5_2_route_drc.rpt)"
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/final.hash
+	$(call timed,$(OPENROAD) flow/final.tcl,6_final)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/gds.hash
+	$(call timed,$(PYTHON_EXE) flow/gds.py,6_gds)
+
+# slack per mode and corner, skew and insertion per clock
+define stage_report
+	@for mode in func_a func_b scan_shift; do \
+	  start=$$(date +%s); \
+	  STAGE=$(1) MODE=$$mode $(OPENROAD) flow/timing_report.tcl > $(FLOW_DIR)/$(1)_report_$$mode.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/$(1)_report_$$mode.log; exit 1; }; \
+	  echo "$(1)_report_$$mode: $$(( $$(date +%s) - start )) s"; \
+	done
+	@cat $(FLOW_DIR)/$(1)_summary_*.txt | tee $@
+endef
+
+$(FLOW_DIR)/4_report.txt: $(FLOW_DIR)/4_cts.odb flow/timing_report.tcl
+	$(call stage_report,4_cts)
+
+$(FLOW_DIR)/5_report.txt: $(FLOW_DIR)/5_1_grt.odb flow/timing_report.tcl
+	$(call stage_report,5_1_grt)
+
 # CI fails on a constraint that matches nothing and on an unconstrained endpoint in a mission mode.
 # Shift mode is left out because OpenSTA passes no clock edge through an ICG whose SE is held high.
 $(FLOW_DIR)/3_report.txt: $(FLOW_DIR)/3_place.odb
@@ -66,6 +109,29 @@ early: $(FLOW_DIR)/3_place.odb
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/3_place.odb flow/config.mk
+	@! $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/3_place.odb tests/cases/floorplan_bad_layers.mk \
+	  > $(FLOW_DIR)/check_floorplan_bad.log 2>&1 || { echo "the floorplan check passed a bad input"; exit 1; }
+
+check-place: $(FLOW_DIR)/3_place.odb
+	$(OPENROAD) flow/check_place.tcl
+
+# bench, coverage and mutants
+function:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) \
+	  --out build/signoff/function
+
+# own checks, each also shown to fail on a bad input
+unit-tests:
+	python3 -m pytest -q tests
+	bash tests/switch/run.sh
+	bash tests/units/run.sh
+	bash tests/xcheck/run.sh
+	@! XCHECK_BUILD=build/xcheck_fault bash tests/xcheck/run.sh --patch tests/cases/xcheck/lost_bvalid_reset.patch \
+	  > build/xcheck_fault.log 2>&1 || { echo "the reset check passed a bad input"; exit 1; }
+
+ci: function unit-tests place check-place early check-floorplan
+
+test: ci
 
 clean:
 	rm -rf $(FLOW_DIR)

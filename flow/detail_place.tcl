@@ -13,6 +13,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # electrical repair
 estimate_parasitics -placement
 repair_design
+global_connect
 
 # legalize
 detailed_placement

@@ -36,16 +36,18 @@ module sbd_solver (
   output logic [7:0]       last_wedge
 );
 
-  localparam logic [5:0] STEP_OFFSET = 6'd1;
-  localparam logic [5:0] STEP_GAIN = 6'd2;
-  localparam logic [5:0] STEP_FLOOR = 6'd3;
+  localparam logic [5:0] STEP_FLOOR = 6'd1;
+  localparam logic [5:0] STEP_OFFSET = 6'd2;
+  localparam logic [5:0] STEP_GAIN = 6'd3;
   localparam logic [5:0] STEP_BIAS = 6'd4;
+  localparam logic [5:0] STEP_AMPLITUDE_LAST = 6'd7;
   localparam logic [5:0] STEP_WEIGHT_LOAD = 6'd7;
-  localparam logic [5:0] STEP_TOTAL = 6'd10;
-  localparam logic [5:0] STEP_DIVIDE_LAST = 6'd34;
-  localparam logic [5:0] STEP_NORMAL_FEED = 6'd36;
-  localparam logic [5:0] STEP_NORMAL_LOAD = 6'd39;
-  localparam logic [5:0] STEP_LOOP = 6'd42;
+  localparam logic [5:0] STEP_PAIR = 6'd10;
+  localparam logic [5:0] STEP_TOTAL = 6'd11;
+  localparam logic [5:0] STEP_DIVIDE_LAST = 6'd35;
+  localparam logic [5:0] STEP_NORMAL_FEED = 6'd40;
+  localparam logic [5:0] STEP_NORMAL_LOAD = 6'd43;
+  localparam logic [5:0] STEP_LOOP = 6'd46;
 
   logic        open;
   logic        busy;
@@ -53,16 +55,21 @@ module sbd_solver (
   logic [4:0]  open_zone;
   logic [2:0]  present;
   logic [15:0] timer;
+  logic        timer_due;
+  logic [2:0]  held;
+  logic [2:0]  settled;
+  logic [2:0]  fresh;
+  logic [2:0][7:0] held_wedge;
+  logic [2:0]  held_enable;
   logic [7:0]  first_wedge;
   logic [4:0]  first_zone;
-  logic [7:0]  current_wedge;
-  logic [2:0]  fresh;
   logic [2:0]  match;
   logic [2:0]  fill;
   logic [2:0]  later;
   logic [2:0]  stale;
   logic [2:0]  stale_take;
   logic [2:0]  discard;
+  logic [2:0]  take;
   logic        accepting;
   logic        complete;
   logic        expired;
@@ -80,21 +87,28 @@ module sbd_solver (
   logic        offset_clock;
   logic        gain_clock;
   logic        bias_clock;
+  logic        amplitude_clock;
   logic        weight_clock;
+  logic        pair_clock;
   logic        total_clock;
   logic        divider_clock;
   logic        normal_clock;
   logic        offset_read;
+  logic [1:0]  offset_word;
   logic [63:0] offset_data;
   logic [2:0][15:0] offset;
   logic [2:0][15:0] gain;
   logic [2:0][15:0] distance;
   logic [15:0] bias;
   logic [2:0]  used;
+  logic [2:0]  amplitude_pick;
+  logic [15:0] amplitude_term;
+  logic [10:0] amplitude_low;
+  logic [8:0]  amplitude_high;
   logic [7:0]  amplitude;
-  logic [18:0] amplitude_sum;
   logic [2:0][15:0] weight;
   logic [2:0][15:0] normal;
+  logic [16:0] pair;
   logic [17:0] total;
   logic        fit_valid;
   logic [17:0] remainder;
@@ -110,7 +124,6 @@ module sbd_solver (
   logic [7:0]  setup_partial_top;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] setup_product;
-  logic [31:0] change;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] weight_value;
   logic [15:0] normal_value;
@@ -118,20 +131,36 @@ module sbd_solver (
   logic [3:0]  phase;
   logic        first_pass;
   logic [2:0]  iteration;
+  logic        last_iteration;
   logic        finish;
   logic        converged;
-  logic [15:0] magnitude;
   logic        address_clock;
   logic        pipe_clock;
   logic        estimate_clock;
+  logic        test_clock;
   logic        start_clock;
   logic        result_clock;
   logic [2:0][15:0] address;
   logic [2:0][31:0] weighted;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] estimate;
-  logic [15:0] estimate_change;
+  logic [15:0] previous;
   logic [15:0] estimate_start;
+  logic [15:0] threshold_less;
+  logic        threshold_zero;
+  logic [8:0]  change_low;
+  logic [7:0]  change_high;
+  logic [15:0] change;
+  logic [8:0]  position_low;
+  logic [7:0]  position_high;
+  logic [15:0] position_sum;
+  logic [1:0]  below_high;
+  logic [1:0]  equal_high;
+  logic [1:0]  below_low;
+  logic [1:0]  below;
+  logic        negative;
 
   logic        fw_free;
   logic        fw_access;
@@ -139,43 +168,96 @@ module sbd_solver (
   logic [63:0] merged;
 
   // wedge collection
-  assign accepting = !busy;
+  // a result is first registered here and judged one cycle later, and result_ready is a register,
+  // so no compare reaches the metric units. freshness is judged on the previous cycle's last
+  // wedge, which is why a result is not judged in the cycle after a solve.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held <= 3'b000;
+      settled <= 3'b000;
+      result_ready <= 3'b000;
+    end else begin
+      held <= (held & ~take) | (result_valid & ~result_ready & ~held);
+      settled <= held & ~take & {3{!finish}};
+      result_ready <= take;
+    end
+  end
 
   for (genvar r = 0; r < 3; r++) begin : g_collect
     logic [7:0] age;
 
-    assign age = wedge[r] - last_wedge;
-    assign fresh[r] = result_valid[r] && age != 8'd0 && !age[7];
-    assign match[r] = wedge[r] == current_wedge;
-    assign fill[r] = accepting && enable && fresh[r] && match[r] && !present[r];
-    assign later[r] = accepting && enable && fresh[r] && !match[r];
-    assign stale[r] = accepting && enable && result_valid[r] && (!fresh[r] || (match[r] && present[r]));
-    assign discard[r] = accepting && !enable && result_valid[r];
+    always_ff @(posedge clk) begin
+      if (!held[r]) begin
+        held_wedge[r] <= wedge[r];
+      end
+    end
+
+    // enable is taken with the result, or while it waits for a solve, so that a result is
+    // judged on the enable of the cycle it could first be accepted in
+    always_ff @(posedge clk) begin
+      if (!held[r] || busy) begin
+        held_enable[r] <= enable;
+      end
+    end
+
+    assign age = held_wedge[r] - last_wedge;
+
+    always_ff @(posedge clk) begin
+      fresh[r] <= age != 8'd0 && !age[7];
+    end
   end
 
+  // the first new result sets the wedge, lowest reader first
   always_comb begin
-    first_wedge = wedge[2];
+    first_wedge = held_wedge[2];
     first_zone = zone[2];
-    if (fresh[0]) begin
-      first_wedge = wedge[0];
+    if (fresh[0] && settled[0]) begin
+      first_wedge = held_wedge[0];
       first_zone = zone[0];
-    end else if (fresh[1]) begin
-      first_wedge = wedge[1];
+    end else if (fresh[1] && settled[1]) begin
+      first_wedge = held_wedge[1];
       first_zone = zone[1];
     end
   end
 
-  assign current_wedge = open ? open_wedge : first_wedge;
+  for (genvar r = 0; r < 3; r++) begin : g_judge
+    logic [2:0] same;
+    logic       judged;
+
+    for (genvar k = 0; k < 3; k++) begin : g_same
+      assign same[k] = held_wedge[r] == held_wedge[k];
+    end
+
+    always_comb begin
+      if (open) begin
+        match[r] = held_wedge[r] == open_wedge;
+      end else if (fresh[0] && settled[0]) begin
+        match[r] = same[0];
+      end else if (fresh[1] && settled[1]) begin
+        match[r] = same[1];
+      end else begin
+        match[r] = same[2];
+      end
+    end
+
+    assign judged = accepting && settled[r];
+    assign fill[r] = judged && held_enable[r] && fresh[r] && match[r] && !present[r];
+    assign later[r] = judged && held_enable[r] && fresh[r] && !match[r];
+    assign stale[r] = judged && held_enable[r] && (!fresh[r] || (match[r] && present[r]));
+    assign discard[r] = judged && !held_enable[r];
+  end
+
+  assign accepting = !busy;
 
   // one stale result a cycle, so that each one is counted
   assign stale_take[0] = stale[0];
   assign stale_take[1] = stale[1] && !stale[0];
   assign stale_take[2] = stale[2] && !stale[1] && !stale[0];
 
-  assign result_ready = fill | stale_take | discard;
+  assign take = fill | stale_take | discard;
 
   assign complete = (present | fill) == 3'b111;
-  assign expired = open && timer >= timeout_cycles;
+  assign expired = open && timer_due;
   assign close = accepting && (complete || |later || expired);
 
   always_ff @(posedge clk) begin
@@ -202,11 +284,15 @@ module sbd_solver (
     end
   end
 
+  // the timer runs one count ahead and the compare is registered, so timer_due tells whether
+  // TIMEOUT.cycles have passed by the current cycle
   always_ff @(posedge clk) begin
     if (!open) begin
-      timer <= 16'd1;
+      timer <= 16'd2;
+      timer_due <= timeout_cycles <= 16'd1;
     end else begin
       timer <= timer + 16'd1;
+      timer_due <= timer >= timeout_cycles;
     end
   end
 
@@ -250,27 +336,20 @@ module sbd_solver (
     end
   end
 
-  // offset macro, words 0 to 3 of the zone in the first four steps
+  // offset macro, read as floors, offsets, gains and bias in the first four steps, so that the
+  // floor compare starts from a register
   assign offset_read = busy && step[5:2] == 4'd0;
+  assign offset_word = {step[1] ~^ step[0], step[1]};
   assign fw_free = !offset_read;
 
   sbd_sram_128x64 u_offset (
     .clk        (clk),
     .enable     (offset_read || fw_access),
     .write      (!offset_read && fw_write_access),
-    .address    (offset_read ? {open_zone, step[1:0]} : fw_offset_word),
+    .address    (offset_read ? {open_zone, offset_word} : fw_offset_word),
     .write_data (merged),
     .read_data  (offset_data)
   );
-
-  always_comb begin
-    amplitude_sum = 19'd0;
-    for (int r = 0; r < 3; r++) begin
-      if (present[r]) begin
-        amplitude_sum = amplitude_sum + 19'(slot_amp_n[r]) + 19'(slot_amp_q[r]);
-      end
-    end
-  end
 
   sbd_clock_gate u_offset_gate (
     .clk         (clk),
@@ -282,13 +361,14 @@ module sbd_solver (
   always_ff @(posedge offset_clock) begin
     for (int r = 0; r < 3; r++) begin
       offset[r] <= offset_data[16*r +: 16];
+      used[r] <= present[r] && slot_amp_n[r] >= gain[r] && slot_amp_q[r] >= gain[r];
     end
-    amplitude <= amplitude_sum[18] ? 8'hFF : amplitude_sum[17:10];
   end
 
+  // the gain registers hold the floors for one step
   sbd_clock_gate u_gain_gate (
     .clk         (clk),
-    .enable      (busy && step == STEP_GAIN),
+    .enable      (busy && (step == STEP_FLOOR || step == STEP_GAIN)),
     .test_enable (scan_en),
     .gated_clk   (gain_clock)
   );
@@ -297,14 +377,6 @@ module sbd_solver (
     for (int r = 0; r < 3; r++) begin
       gain[r] <= offset_data[16*r +: 16];
       distance[r] <= (present[r] ? slot_position[r] : 16'd0) - offset[r];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (busy && step == STEP_FLOOR) begin
-      for (int r = 0; r < 3; r++) begin
-        used[r] <= present[r] && slot_amp_n[r] >= offset_data[16*r +: 16] && slot_amp_q[r] >= offset_data[16*r +: 16];
-      end
     end
   end
 
@@ -318,6 +390,37 @@ module sbd_solver (
   always_ff @(posedge bias_clock) begin
     bias <= offset_data[15:0];
   end
+
+  // amplitude sum, one amplitude a step with the carry out of bit 10 added a step later
+  assign amplitude_pick = step[2:0] - 3'd1;
+
+  always_comb begin
+    amplitude_term = 16'd0;
+    for (int k = 0; k < 6; k++) begin
+      if (amplitude_pick == 3'(k) && present[k / 2]) begin
+        amplitude_term = k % 2 == 0 ? slot_amp_n[k / 2] : slot_amp_q[k / 2];
+      end
+    end
+  end
+
+  sbd_clock_gate u_amplitude_gate (
+    .clk         (clk),
+    .enable      (busy && step <= STEP_AMPLITUDE_LAST),
+    .test_enable (scan_en),
+    .gated_clk   (amplitude_clock)
+  );
+
+  always_ff @(posedge amplitude_clock) begin
+    if (step == 6'd0) begin
+      amplitude_low <= 11'd0;
+      amplitude_high <= 9'd0;
+    end else begin
+      amplitude_low <= {1'b0, amplitude_low[9:0]} + {1'b0, amplitude_term[9:0]};
+      amplitude_high <= amplitude_high + {3'd0, amplitude_term[15:10]} + {8'd0, amplitude_low[10]};
+    end
+  end
+
+  assign amplitude = amplitude_high[8] ? 8'hFF : amplitude_high[7:0];
 
   // shared multiplier for the weights and their normalisation
   assign feed_reader = step[1:0];
@@ -370,7 +473,18 @@ module sbd_solver (
     weight <= {weight_value, weight[2], weight[1]};
   end
 
-  // reciprocal of the weight sum, one quotient bit a step
+  // weight sum in two steps
+  sbd_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (busy && step == STEP_PAIR),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    pair <= 17'(weight[0]) + 17'(weight[1]);
+  end
+
   sbd_clock_gate u_total_gate (
     .clk         (clk),
     .enable      (busy && step == STEP_TOTAL),
@@ -379,9 +493,10 @@ module sbd_solver (
   );
 
   always_ff @(posedge total_clock) begin
-    total <= 18'(weight[0]) + 18'(weight[1]) + 18'(weight[2]);
+    total <= 18'(pair) + 18'(weight[2]);
   end
 
+  // reciprocal of the weight sum, one quotient bit a step
   assign fit_valid = total != 18'd0;
   assign shifted = {remainder, 1'b0};
   assign fits = shifted >= {1'b0, total};
@@ -417,12 +532,11 @@ module sbd_solver (
 
   // iteration control
   // the first pass runs with the table reads off, so the idle ports return zero and the pass
-  // yields est_0. the convergence test is made in the cycle after the estimate register, in
-  // parallel with the next table address, and tp_enable stays low when the loop ends there.
-  assign magnitude = estimate_change[15] ? -estimate_change : estimate_change;
-  assign converged = magnitude < threshold;
-  assign finish = looping && phase == 4'd0 && !first_pass
-                  && (!fit_valid || (iteration != 3'd0 && (converged || iteration == {1'b0, iterations} + 3'd1)));
+  // yields est_0. the convergence test takes cycles 1 to 3 of the next pass and the loop stops
+  // in cycle 3. the read that this pass has already started is harmless and is not used.
+  assign last_iteration = !fit_valid || iteration == {1'b0, iterations} + 3'd1;
+  assign finish = looping && phase == 4'd2 && !first_pass
+                  && (!fit_valid || (iteration != 3'd0 && (converged || last_iteration)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -432,7 +546,7 @@ module sbd_solver (
       tp_enable <= 3'b000;
       res_valid <= 1'b0;
     end else begin
-      tp_enable <= {3{looping && phase == 4'd0 && !first_pass && !finish}};
+      tp_enable <= {3{looping && phase == 4'd0 && !first_pass && !last_iteration}};
       res_valid <= finish;
       if (!looping) begin
         phase <= 4'd0;
@@ -479,52 +593,136 @@ module sbd_solver (
     .gated_clk   (pipe_clock)
   );
 
+
   for (genvar r = 0; r < 3; r++) begin : g_pipe
-    logic [31:0]        entry;
-    logic signed [15:0] slope;
-    logic [15:0]        value;
-    logic [9:0]         fraction;
-    logic signed [20:0] scaled_low;
-    logic signed [20:0] scaled_high;
-    logic [15:0]        difference;
+    logic [31:0]      entry;
+    logic [25:0]      slope;
+    logic [12:0]      fraction;
+    logic [8:0][31:0] term;
+    logic [11:0][31:0] level;
+    logic [25:0]      corrected_sum;
+    logic [25:0]      corrected_carry;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [25:0]        correction;
+    logic [25:0]      corrected;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [15:0]        residual;
-    logic [3:0][15:0]   partial;
+    logic [15:0]      residual;
+    logic [16:0]      multiplier_bits;
+    logic [31:0]      scale;
+    logic [8:0][31:0] product_term;
+    logic [11:0][31:0] product_level;
+    logic [31:0]      product_sum;
+    logic [31:0]      product_carry;
 
-    assign slope = entry[31:16];
-    assign value = entry[15:0];
-    assign fraction = address[r][9:0];
+    assign slope = 26'($signed(entry[31:16]));
+    assign fraction = {2'b00, address[r][9:0], 1'b0};
 
-    // the shift of s * frac is folded into the subtraction, because d - floor(a / 1024) equals
-    // floor((1024 * d + 1023 - a) / 1024), which keeps cycle 7 to one three-input add
-    assign correction = {difference, 10'h3FF} - {{5{scaled_low[20]}}, scaled_low} - {scaled_high, 5'd0};
+    // cycle 6, x_r in carry-save form as bits 25:10 of 1024 * (distance - v) + 1023 - s * frac
+    // modulo 2**26. s * frac goes in negated radix-4 booth digits of frac, and the +1 of each
+    // digit sits in a free low bit of the next term.
+    for (genvar j = 0; j < 6; j++) begin : g_slope_digit
+      logic        low;
+      logic        middle;
+      logic        high;
+      logic        one;
+      logic        two;
+      logic [25:0] chosen;
+      logic [25:0] flipped;
+
+      assign low = fraction[2*j];
+      assign middle = fraction[2*j+1];
+      assign high = fraction[2*j+2];
+      assign one = middle ^ low;
+      assign two = (high && !middle && !low) || (!high && middle && low);
+      assign chosen = one ? slope : two ? {slope[24:0], 1'b0} : 26'd0;
+      assign flipped = chosen ^ {26{!high}};
+
+      if (j == 0) begin : g_first
+        assign term[j] = {6'd0, flipped};
+      end else begin : g_next
+        assign term[j] = {6'd0, flipped << (2*j)} | (32'(!fraction[2*j]) << (2*(j-1)));
+      end
+    end
+
+    // the last digit is never negative, and its +1 joins the constant with the rest of 2047
+    assign term[6] = {6'd0, distance[r], 10'h3FF};
+    assign term[7] = {6'd0, ~entry[15:0], 10'd0};
+    assign term[8] = 32'd2048;
+
+    assign level[0] = compress_sum(term[0], term[1], term[2]);
+    assign level[1] = compress_carry(term[0], term[1], term[2]);
+    assign level[2] = compress_sum(term[3], term[4], term[5]);
+    assign level[3] = compress_carry(term[3], term[4], term[5]);
+    assign level[4] = compress_sum(term[6], term[7], term[8]);
+    assign level[5] = compress_carry(term[6], term[7], term[8]);
+    assign level[6] = compress_sum(level[0], level[1], level[2]);
+    assign level[7] = compress_carry(level[0], level[1], level[2]);
+    assign level[8] = compress_sum(level[3], level[4], level[5]);
+    assign level[9] = compress_carry(level[3], level[4], level[5]);
+    assign level[10] = compress_sum(level[6], level[7], level[8]);
+    assign level[11] = compress_carry(level[6], level[7], level[8]);
+
+    assign corrected = corrected_sum + corrected_carry;
+
+    // cycle 8, wn_r * x_r in carry-save form, radix-4 booth digits of x_r
+    assign scale = {16'd0, normal[r]};
+    assign multiplier_bits = {residual, 1'b0};
+
+    for (genvar j = 0; j < 8; j++) begin : g_scale_digit
+      logic        low;
+      logic        middle;
+      logic        high;
+      logic        one;
+      logic        two;
+      logic [31:0] chosen;
+      logic [31:0] flipped;
+
+      assign low = multiplier_bits[2*j];
+      assign middle = multiplier_bits[2*j+1];
+      assign high = multiplier_bits[2*j+2];
+      assign one = middle ^ low;
+      assign two = (high && !middle && !low) || (!high && middle && low);
+      assign chosen = one ? scale : two ? {scale[30:0], 1'b0} : 32'd0;
+      assign flipped = chosen ^ {32{high}};
+
+      if (j == 0) begin : g_first
+        assign product_term[j] = flipped;
+      end else begin : g_next
+        assign product_term[j] = (flipped << (2*j)) | (32'(residual[2*j-1]) << (2*(j-1)));
+      end
+    end
+
+    assign product_term[8] = {17'd0, residual[15], 14'd0};
+
+    assign product_level[0] = compress_sum(product_term[0], product_term[1], product_term[2]);
+    assign product_level[1] = compress_carry(product_term[0], product_term[1], product_term[2]);
+    assign product_level[2] = compress_sum(product_term[3], product_term[4], product_term[5]);
+    assign product_level[3] = compress_carry(product_term[3], product_term[4], product_term[5]);
+    assign product_level[4] = compress_sum(product_term[6], product_term[7], product_term[8]);
+    assign product_level[5] = compress_carry(product_term[6], product_term[7], product_term[8]);
+    assign product_level[6] = compress_sum(product_level[0], product_level[1], product_level[2]);
+    assign product_level[7] = compress_carry(product_level[0], product_level[1], product_level[2]);
+    assign product_level[8] = compress_sum(product_level[3], product_level[4], product_level[5]);
+    assign product_level[9] = compress_carry(product_level[3], product_level[4], product_level[5]);
+    assign product_level[10] = compress_sum(product_level[6], product_level[7], product_level[8]);
+    assign product_level[11] = compress_carry(product_level[6], product_level[7], product_level[8]);
 
     always_ff @(posedge pipe_clock) begin
       entry <= tp_data[2*r] | tp_data[2*r+1];
 
-      scaled_low <= slope * $signed({1'b0, fraction[4:0]});
-      scaled_high <= slope * $signed({1'b0, fraction[9:5]});
-      difference <= distance[r] - value;
+      corrected_sum <= 26'(compress_sum(level[10], level[11], level[9]));
+      corrected_carry <= 26'(compress_carry(level[10], level[11], level[9]));
 
-      residual <= correction[25:10];
+      residual <= corrected[25:10];
 
-      partial[0] <= residual[7:0] * normal[r][7:0];
-      partial[1] <= residual[7:0] * normal[r][15:8];
-      partial[2] <= $signed(residual[15:8]) * $signed({1'b0, normal[r][7:0]});
-      partial[3] <= $signed(residual[15:8]) * $signed({1'b0, normal[r][15:8]});
+      product_sum <= compress_sum(product_level[10], product_level[11], product_level[9]);
+      product_carry <= compress_carry(product_level[10], product_level[11], product_level[9]);
 
-      weighted[r] <= 32'(partial[0])
-                   + {8'd0, partial[1], 8'd0}
-                   + {{8{partial[2][15]}}, partial[2], 8'd0}
-                   + {partial[3], 16'd0};
+      weighted[r] <= product_sum + product_carry;
     end
   end
 
   // cycle 10, new estimate
   assign sum = weighted[0] + weighted[1] + weighted[2];
-  assign change = sum - {estimate, 16'd0};
 
   sbd_clock_gate u_estimate_gate (
     .clk         (clk),
@@ -535,18 +733,57 @@ module sbd_solver (
 
   always_ff @(posedge estimate_clock) begin
     estimate <= sum[31:16];
-    estimate_change <= change[31:16];
+    previous <= estimate;
   end
+
+  // convergence test and position, split at byte boundaries over cycles 1 to 3
+  always_ff @(posedge clk) begin
+    threshold_less <= threshold - 16'd1;
+    threshold_zero <= threshold == 16'd0;
+  end
+
+  sbd_clock_gate u_test_gate (
+    .clk         (clk),
+    .enable      (looping && phase <= 4'd1),
+    .test_enable (scan_en),
+    .gated_clk   (test_clock)
+  );
+
+  assign change = {change_high - {7'd0, change_low[8]}, change_low[7:0]};
+  assign position_sum = {position_high + {7'd0, position_low[8]}, position_low[7:0]};
+  assign negative = change[15];
+
+  always_ff @(posedge test_clock) begin
+    if (phase == 4'd0) begin
+      change_low <= {1'b0, estimate[7:0]} - {1'b0, previous[7:0]};
+      change_high <= estimate[15:8] - previous[15:8];
+      position_low <= {1'b0, estimate[7:0]} + {1'b0, bias[7:0]};
+      position_high <= estimate[15:8] + bias[15:8];
+    end else begin
+      below_high[0] <= change[15:8] < threshold[15:8];
+      equal_high[0] <= change[15:8] == threshold[15:8];
+      below_low[0] <= change[7:0] < threshold[7:0];
+      below_high[1] <= ~change[15:8] < threshold_less[15:8];
+      equal_high[1] <= ~change[15:8] == threshold_less[15:8];
+      below_low[1] <= ~change[7:0] < threshold_less[7:0];
+      below[0] <= !negative;
+      below[1] <= negative && !threshold_zero;
+    end
+  end
+
+  // |change| < T is change < T when positive and ~change < T - 1 when negative
+  assign converged = (below[0] && (below_high[0] || (equal_high[0] && below_low[0])))
+                     || (below[1] && (below_high[1] || (equal_high[1] && below_low[1])));
 
   sbd_clock_gate u_start_gate (
     .clk         (clk),
-    .enable      (looping && phase == 4'd9 && first_pass),
+    .enable      (looping && phase == 4'd0 && !first_pass && iteration == 3'd0),
     .test_enable (scan_en),
     .gated_clk   (start_clock)
   );
 
   always_ff @(posedge start_clock) begin
-    estimate_start <= sum[31:16];
+    estimate_start <= estimate;
   end
 
   // result and log record
@@ -558,7 +795,7 @@ module sbd_solver (
   );
 
   always_ff @(posedge result_clock) begin
-    res_data[15:0] <= estimate + bias;
+    res_data[15:0] <= position_sum;
     res_data[23:16] <= |total[17:16] ? 8'hFF : total[15:8];
     res_data[31:24] <= amplitude;
     res_data[39:32] <= open_wedge;
@@ -576,6 +813,14 @@ module sbd_solver (
       end
     end
   end
+
+  function automatic logic [31:0] compress_sum(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [31:0] compress_carry(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
   // firmware read-modify-write of the offset macro
   sbd_rmw_port u_offset_rmw (
