@@ -269,8 +269,9 @@ estimate, so four iterations take 40 cycles.
      - sum of three readers, new estimate register
      - solver
 
-The convergence test on the new estimate is made in the next cycle, beside the next table
-address, so the result leaves one cycle after the last estimate.
+The convergence test on the new estimate is spread over the first three cycles of the next
+pass, and the loop stops there. A pass that stops on convergence has issued one more table
+read, whose data is not used.
 
 Result
 ^^^^^^
