@@ -102,7 +102,7 @@ $(FLOW_DIR)/3_report.txt: $(FLOW_DIR)/3_place.odb
 	@cat $(FLOW_DIR)/3_summary_*.txt | tee $@
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.odb flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $@
+	$(OPENROAD_PYTHON) flow/picture.py $@
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/3_place.odb
@@ -135,3 +135,43 @@ test: ci
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# checks on the layout, each also shown to fail on a bad input
+LAYOUT_DB ?= $(FLOW_DIR)/3_place.odb
+CLOCK_DB ?= $(FLOW_DIR)/4_cts.odb
+.PHONY: scan-shift switch-netlist cell-mix clock-report layout-checks
+
+scan-shift: $(LAYOUT_DB)
+	bash tests/scan/run.sh $(LAYOUT_DB)
+	@sed -f tests/cases/scan_bad_cut.sed build/scan/layout.v > build/scan_bad.v
+	@! SCAN_BUILD=build/scan_bad bash tests/scan/run.sh build/scan_bad.v > build/scan_bad.log 2>&1 \
+	  || { echo "the scan shift check passed a bad input"; exit 1; }
+
+switch-netlist: $(LAYOUT_DB)
+	SWITCH_BUILD=build/switch_top bash tests/switch/run.sh --top $(LAYOUT_DB)
+	@sed -f tests/cases/switch_bad_gate.sed build/switch_top/top/layout.v > build/switch_bad.v
+	@! SWITCH_BUILD=build/switch_bad bash tests/switch/run.sh --top build/switch_bad.v > build/switch_bad.log 2>&1 \
+	  || { echo "the switch netlist test passed a bad input"; exit 1; }
+
+# the starting utilization is one of the floorplan checks
+cell-mix: $(LAYOUT_DB) check-floorplan
+	$(OPENROAD_PYTHON) scripts/cell_mix.py $(LAYOUT_DB)
+	@$(OPENROAD_PYTHON) tests/cases/cell_mix_bad_slvt.py $(LAYOUT_DB) $(FLOW_DIR)/cell_mix_bad.odb > $(FLOW_DIR)/cell_mix_bad.log 2>&1
+	@! $(OPENROAD_PYTHON) scripts/cell_mix.py $(FLOW_DIR)/cell_mix_bad.odb >> $(FLOW_DIR)/cell_mix_bad.log 2>&1 \
+	  || { echo "the cell mix check passed a bad input"; exit 1; }
+
+clock-report: $(CLOCK_DB)
+	@failed=0; \
+	for mode in func_a func_b scan_shift; do \
+	  for corner in slow fast; do \
+	    log=$(FLOW_DIR)/clock_report_$${mode}_$${corner}.log; \
+	    CLOCK_DB=$(CLOCK_DB) MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+	    grep -E "^(PASS|FAIL) " $$log || { tail -5 $$log; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+	@! CLOCK_DB=$(CLOCK_DB) MODE=func_a CORNER=slow CLOCK_LIMITS=tests/cases/clock_report_bad_limits.txt \
+	  $(OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_bad.log 2>&1 \
+	  || { echo "the clock report passed a bad input"; exit 1; }
+
+layout-checks: scan-shift switch-netlist cell-mix clock-report

@@ -52,3 +52,29 @@ export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 export PLACE_DENSITY     := 0.62
 export CLOCK_WIRE_LAYER  := M5
+
+# clock tree
+# Every clock buffer is SLVT, and clock wires are estimated on M5 and M6, where the trees are routed.
+export REPAIR_MODE       := func_a
+export CLOCK_TREE_LAYERS := M5 M6
+export MIN_CLOCK_LAYER   := M4
+export CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS       := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export MACRO_CLOCK_PINS  := clk wclk rclk
+export MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
+export ACLK_BALANCE_PS   := 20
+export ACLK_DELAY_BUFFER := BUFx4_ASAP7_75t_SL
+export SETUP_MARGIN_PS   := 0
+export HOLD_MARGIN_PS    := 10
+export TNS_END_PERCENT   := 100
+
+# global routing
+export ROUTING_ADJUSTMENT := 0.25
+
+# detailed routing
+export DETAIL_ROUTE_THREADS := 8
+
+# fill and stream
+export FILL_CELLS      := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export CELL_GDS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY := fake.*

@@ -1,0 +1,166 @@
+set out $::env(FLOW_DIR)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $out/3_place.odb
+set sdc constraints/$::env(REPAIR_MODE).sdc
+read_sdc $sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layers $::env(CLOCK_TREE_LAYERS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# memories off the tree
+# The builder would put every memory on a macro tree of its own, clocked well ahead of the registers.
+# Their clock pins are cut here and hung back on the register tree once it stands.
+set block [ord::get_db_block]
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $::env(MACRO_CLOCK_PINS)} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        lappend memory_pins $iterm $load
+      }
+    }
+    $iterm disconnect
+  }
+}
+
+# tree
+# core_clk has no hand-built trunk on M6 yet. The stock builder makes every tree from its root, gated
+# branches included, so it also balances them against the free ones.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -repair_clock_nets
+
+# memories back on the tree
+proc register_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# A memory clock pin loads 25 fF, which would spoil the slew of a register leaf. Each memory gets a leaf
+# buffer of its own instead, beside the nearest register leaf buffer and fed from the same net.
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set count 0
+foreach {pin root} $memory_pins {
+  lassign [lrange [$pin getAvgXY] 1 2] x y
+  set nearest ""
+  foreach leaf [register_leaves [$root getNet]] {
+    set leaf_driver [driver $leaf]
+    lassign [lrange [$leaf_driver getAvgXY] 1 2] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest [$leaf_driver getInst]
+      set best $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$count]
+  set net [odb::dbNet_create $block clknet_memory_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s beside %s, %.1f um" [[$pin getInst] getName] [[$pin getMTerm] getName] [$nearest getName] \
+    [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  incr count
+}
+detailed_placement
+write_db $out/4_1_tree.odb
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# aclk against core_clk
+# Both trees are built alone, so aclk comes out far shorter. Buffers at the aclk root close the gap
+# at the registers that talk across, the bus slave and the register file.
+proc mean_latency {pattern} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {![string match $pattern [get_full_name $pin]]} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    set total [expr {$total + [$path arrival]}]
+    incr count
+  }
+  return [expr {$total / $count * 1e12}]
+}
+
+set aclk_mux [$block findInst {u_aclk_test_mux\/u_mux}]
+set dbu [$block getDbUnitsPerMicron]
+set aclk_xy [lmap value [lrange [[$aclk_mux findITerm Y] getAvgXY] 1 2] {expr {$value / double($dbu)}}]
+for {set i 0} {$i < 20} {incr i} {
+  set gap [expr {[mean_latency u_csr/*] - [mean_latency u_axi_slave/*]}]
+  puts [format "core_clk ahead of aclk by %.1f ps" $gap]
+  if {$gap < $::env(ACLK_BALANCE_PS)} break
+  set root [get_full_name [get_nets -of_objects [get_pins u_aclk_test_mux/u_mux/Y]]]
+  insert_buffer -net $root -buffer_cell $::env(ACLK_DELAY_BUFFER) -location $aclk_xy \
+    -buffer_name aclk_delay_$i -net_name aclk_delay_net_$i
+  estimate_parasitics -placement
+}
+
+detailed_placement
+write_db $out/4_2_balance.odb
+
+# electrical and timing repair, slow and fast
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $out/4_cts.odb

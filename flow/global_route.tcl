@@ -1,0 +1,51 @@
+set out $::env(FLOW_DIR)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/$::env(REPAIR_MODE).sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# route
+# Without -allow_congestion the router stops on any overflow, so a congested layout fails here.
+pin_access
+global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
+
+# repair on routed parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+# antennas
+# The kit's technology LEF has no antenna rules, so this reports nothing and no diode is inserted.
+check_antennas -report_file $out/5_1_antennas.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_guides $out/5_1_grt.guide
+write_db $out/5_1_grt.odb
