@@ -26,7 +26,7 @@ endef
 $(eval $(call input_hash,synth,$(VERILOG_FILES) flow/synth.tcl flow/config.mk))
 $(eval $(call input_hash,floorplan,flow/floorplan.tcl flow/floorplan.py flow/scan.py flow/pdn.tcl flow/config.mk $(CONSTRAINTS)))
 $(eval $(call input_hash,place,flow/place.tcl flow/sample_clock.py flow/scan.py flow/detail_place.tcl flow/report.tcl flow/config.mk $(CONSTRAINTS)))
-$(eval $(call input_hash,cts,flow/cts.tcl flow/config.mk $(CONSTRAINTS)))
+$(eval $(call input_hash,cts,flow/cts.tcl flow/shift_hold.tcl flow/config.mk $(CONSTRAINTS)))
 $(eval $(call input_hash,grt,flow/global_route.tcl flow/config.mk $(CONSTRAINTS)))
 $(eval $(call input_hash,drt,flow/detail_route.tcl flow/config.mk))
 $(eval $(call input_hash,final,flow/final.tcl flow/config.mk))
@@ -56,7 +56,8 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/place.hash
 	$(call timed,$(OPENROAD) flow/detail_place.tcl,3_3_detail_place)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/cts.hash
-	$(call timed,$(OPENROAD) flow/cts.tcl,4_cts)
+	$(call timed,$(OPENROAD) flow/cts.tcl,4_1_cts)
+	$(call timed,$(OPENROAD) flow/shift_hold.tcl,4_2_shift_hold)
 
 # The router stops on any overflow, so a congested layout fails here.
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/grt.hash
@@ -175,3 +176,12 @@ clock-report: $(CLOCK_DB)
 	  || { echo "the clock report passed a bad input"; exit 1; }
 
 layout-checks: scan-shift switch-netlist cell-mix clock-report
+
+# the whole sign-off from a clean checkout: flow to GDS, the command, and the own checks on the final database
+.PHONY: signoff
+signoff: $(FLOW_DIR)/6_final.gds
+	@failed=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(FLOW_THREADS) --record || failed=1; \
+	$(MAKE) unit-tests || failed=1; \
+	$(MAKE) layout-checks LAYOUT_DB=$(FLOW_DIR)/6_final.odb CLOCK_DB=$(FLOW_DIR)/6_final.odb || failed=1; \
+	exit $$failed

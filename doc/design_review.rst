@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed twice before the RTL was written, each time by reading it against
 the requirements and working concrete cases through it. The table keeps every fault that
-held for the plan, with its fix and the test or run that covers it. A row whose test does
-not exist yet says so.
+held for the plan, with its fix and the test or run that covers it. A row whose fix is
+not built yet says so.
 
 First review
 ------------
@@ -33,15 +33,19 @@ First review
      - serious
      - The sample test mux and the sample domain's reset synchronizers stand beside the
        switch at the north centre, and ``scan_clk`` is routed there.
-     - floorplan check in CI; the insertion and skew script after the clock tree (not
-       written yet)
+     - floorplan check in CI (``scripts/check_floorplan.py``), which holds those cells
+       within 60 um of an ``afe`` pin; clock report after the clock tree
+       (``scripts/clock_report.tcl``, ``make clock-report``), which measures the sample
+       tree from its ``afe`` pin in ``func_a`` and ``func_b``
    * - R3
      - The switch's synchronizer flip-flops were in the scan chains, but they are clocked
        ahead of every test mux, so a chain through them stopped shifting.
      - serious
      - The switch's synchronizer and enable flip-flops and the reset synchronizers are
        the only non-scan flip-flops.
-     - scan shift simulation through every chain (not written yet)
+     - scan shift simulation through all eight chains (``tests/scan/run.sh``,
+       ``make scan-shift``); the scan item of the floorplan check, which fails on a plain
+       flip-flop outside the listed exceptions
    * - R4
      - A core reset that cleared the switch's enables stopped the sample clock in the middle
        of a field, and after release the core read the buffer of before the reset. Forcing
@@ -56,8 +60,8 @@ First review
      - serious
      - A rate is applied only when the previous switch has completed and every capture unit
        is paused between wedges. ``STATUS.pending`` shows the wait.
-     - switch bench (200 switches); bench run ``test=zone_rate``; the 200-switch netlist
-       test (not written yet)
+     - switch bench (200 switches); bench run ``test=zone_rate``; the 200-switch test on
+       the placed netlist (``tests/switch/run.sh --top``, ``make switch-netlist``)
    * - R6
      - A 32-bit table write committed a stale staged half into the neighbouring entry, and
        ``WSTRB`` was ignored.
@@ -87,14 +91,18 @@ First review
      - With LVT clock cells, core_clk's insertion was estimated at 366 ps, 384 ps derated.
      - moderate
      - SLVT clock buffers and clock gates, a clock gate strong enough for its leaf, and the
-       trunk on M6.
-     - insertion and skew script after the clock tree (not written yet)
+       trunk on M6. The trunk is not built yet.
+     - clock report in every mode and corner (``scripts/clock_report.tcl``,
+       ``make clock-report``); SLVT share (``scripts/cell_mix.py``, ``make cell-mix``).
+       Without the trunk, ``core_clk`` insertion is over the limit.
    * - R11
      - A hand-built trunk with ``-clk_nets`` left gated branches unbalanced (84 ps of skew
        with 72 gates on this kit).
      - moderate
-     - Every net below the trunk taps, gated ones included, goes to the tree builder.
-     - skew script after the clock tree (not written yet)
+     - Every net below the trunk taps, gated ones included, goes to the tree builder. The
+       trunk is not built yet, and the stock builder makes every tree from its root.
+     - skew items of the clock report (``make clock-report``). Skew is over the limit with
+       the stock tree.
 
 Second review
 -------------

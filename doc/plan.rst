@@ -447,3 +447,404 @@ connects each chain's last flip-flop through an AND with ``scan_mode``. Every cl
 (``sbd_clock_gate``) takes ``scan_en`` on its test enable. A test mux
 (``sbd_clock_test_mux``) in front of each tree root selects ``scan_clk`` when
 ``scan_mode`` is 1.
+
+Floorplan and physical plan
+---------------------------
+
+The block is a strip of 375.84 x 101.52 um between the read channel to the north and the
+servo controller to the south. Clocks, resets and scan enter at the west end, and the east
+edge has no pins. The memories stand along the north and south edges. The logic fills the
+band between them in the order of the data flow, with capture at the north centre under the
+read-channel pins, the correlators and metric units below it, and the solver, bus slave and
+result registers towards the south centre.
+
+Size
+~~~~
+
+The core is sized from the synthesized netlist at the starting utilization of 53% and an
+aspect ratio of 4:1. ``flow/floorplan.tcl`` sums the cell and macro areas of the netlist, so
+the outline follows the RTL. The figures below are from ``make floorplan`` on the netlist
+of commit ``e0c79bf`` with ``CORR_WIDTH`` 4 (``build/flow/floorplan_area.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - standard cells
+     - 50,613 cells, 6,458.3 um2
+     - synthesis, 0.128 um2 per cell on average
+   * - capture buffers
+     - 6 x 234.1 um2
+     - ``fakeregfile_64x64``, 8.36 x 28.0 um
+   * - correction tables
+     - 12 x 702.2 um2
+     - ``fakeram_256x64``, 16.72 x 42.0 um
+   * - offset table
+     - 361.2 um2
+     - ``fakeram7_128x64``, 16.72 x 21.6 um
+   * - wedge log
+     - 1,404.5 um2
+     - ``fakeram_256x128``, 16.72 x 84.0 um
+   * - memories
+     - 11,597.0 um2
+     - sum of the four rows above
+   * - core area needed
+     - 34,066.6 um2
+     - (6,458.3 + 11,597.0) / 0.53
+   * - core height
+     - 92.88 um
+     - sqrt(34,066.6 / 4) = 92.28 um, rounded up to 43 x 2.16 um
+   * - core width
+     - 367.20 um
+     - 34,066.6 / 92.88 = 366.78 um, rounded up to 850 x 0.432 um
+   * - core
+     - 367.20 x 92.88 um, 34,105.5 um2
+     - starting utilization 18,055.3 / 34,105.5 = 52.9%
+   * - die
+     - 375.84 x 101.52 um
+     - core plus 4.32 um on each side
+
+The height is a multiple of 2.16 um, which is eight rows and 45 M4 tracks, so a memory flush
+with either core edge keeps its M4 pins on track. The width is a multiple of eight sites.
+The floorplan check (``scripts/check_floorplan.py``) holds the starting utilization within
+one point of 53%.
+
+Memory placement
+~~~~~~~~~~~~~~~~
+
+``flow/floorplan.py`` finds the memories by instance name and places them from the core
+outline, so the positions below are the result for the present core and not fixed numbers.
+Every memory stands flush with the north or south core edge on an M4 track. Orientations
+are R0 and MY only, since the pins are on M4 along one side of the macro (the west side in
+R0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Memories
+     - Orientation
+     - West edge (um)
+   * - south
+     - reader 0, ``t0`` and ``t1`` (``u_table_port0``)
+     - MY, R0
+     - 4.320, 39.042
+   * - north
+     - reader 0, ``t2`` and ``t3`` (``u_table_port1``)
+     - MY, R0
+     - 26.892, 61.614
+   * - north
+     - reader 1, ``t0`` and ``t1`` (``u_table_port2``)
+     - MY, R0
+     - 78.354, 113.076
+   * - north
+     - reader 0, buffers 0 and 1 (``u_capture0``)
+     - MY, R0
+     - 129.816, 156.222
+   * - north
+     - reader 1, buffers 0 and 1 (``u_capture1``)
+     - MY, R0
+     - 164.592, 190.998
+   * - north
+     - reader 2, buffers 0 and 1 (``u_capture2``)
+     - MY, R0
+     - 199.368, 225.774
+   * - north
+     - reader 1, ``t2`` and ``t3`` (``u_table_port3``)
+     - MY, R0
+     - 234.144, 268.866
+   * - south
+     - offsets (``u_solver/u_offset``)
+     - R0
+     - 251.910
+   * - north
+     - reader 2, ``t0`` and ``t1`` (``u_table_port4``)
+     - MY, R0
+     - 285.606, 320.328
+   * - south
+     - reader 2, ``t2`` and ``t3`` (``u_table_port5``)
+     - MY, R0
+     - 285.390, 320.112
+   * - south
+     - wedge log (``u_wedge_log``)
+     - R0
+     - 354.780
+
+Positions are measured from the die's west edge. The two memories of a pair, table or
+buffer, face each other across a channel of 18 um (``MACRO_CHANNEL``), the west one in MY
+and the east one in R0, so one port reaches both with short wires. Neighbouring pairs stand
+back to back.
+
+The north row has room for 314.5 um of memories between an 18 um channel at the west end,
+kept for the clock roots, and the channel west of the log. Four table pairs of 51.44 um and
+the three buffer pairs of 34.72 um take 309.9 um, while all six table pairs would need
+412.8 um. So the outermost pair at each end (reader 0's ``t0`` and ``t1``, reader 2's
+``t2`` and ``t3``) stands on the south edge. The buffer pairs then sit as near the core
+centre as the row allows.
+
+The log stands alone at the east end with its pins facing west. The offset memory stands
+flush with the south edge, 18 um east of the buffer row's east end, with its pins facing
+the solver to the west.
+
+Every memory has a keep-out of 2.16 um (``MACRO_HALO``), and the rows inside it are cut.
+Where two memories face each other across less than a channel, as between the south and
+north pairs at each end (8.88 um) and west of the log, the rows are removed and the gap
+carries wires only, because short rows there would have no tap cells.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Neighbour
+     - Pins
+     - Layer
+     - Span (um)
+   * - north
+     - read channel
+     - 56
+     - M5
+     - 177.360 to 198.480 from the west edge
+   * - south
+     - servo controller
+     - 169
+     - M5
+     - 155.664 to 220.176 from the west edge
+   * - west
+     - SoC clocks, resets and tester
+     - 23
+     - M4
+     - 68.595 to 77.043 from the south edge
+   * - east
+     -
+     - 0
+     -
+     -
+
+Each pin is a 0.024 x 0.192 um shape at a pitch of 0.384 um (``PIN_PITCH``), which is eight
+M4 or M5 tracks. The north and south rows are centred on the core centre at 187.92 um, so
+the read-channel pins stand above reader 1's buffer pair and the capture logic. The west
+row is centred on the free edge above the south-west table pair. Within a row the pins
+follow the order of the port names. The integration notes list every pin with its offset.
+
+Sample clock cells
+~~~~~~~~~~~~~~~~~~
+
+After global placement ``flow/sample_clock.py`` moves the switch's gates, enable flip-flops
+and synchronizers, the sample test mux and the sample reset synchronizer to the ``afe_a``
+and ``afe_b`` pins, just below the north core edge and outside every keep-out, and detailed
+placement legalizes them there. The pins fall over the channel of reader 1's buffer pair,
+so these cells stand in that channel at the root of the sample tree. The floorplan check
+holds each of them within 60 um of an ``afe`` pin. ``scan_clk`` is wired from the west edge
+to the sample test mux.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     -
+     - every row
+     - rails
+   * - M5
+     - vertical
+     - 0.120
+     - 0.072
+     - 5.4
+     - straps over the logic and across every memory
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 0.480
+     - 21.6
+     - joins M6 to M8, which both run horizontally
+   * - M8
+     - horizontal
+     - 1.6
+     - 0.4
+     - 21.6
+     - straps
+   * - M9
+     - vertical
+     - 1.6
+     - 0.4
+     - 21.6
+     - straps and supply pins
+
+``flow/pdn.tcl`` builds the grid without a ring. The memories' M4 supply pins connect to
+the M5 straps that cross them. The vias from M6 to M7 use a cut pitch of 0.078 um to keep
+the V6 spacing rule, and those from M8 to M9 a cut pitch of 0.114 um. Tap cells stand every
+25 um in every row and at each row end. The supply pins are 17 ``VDD`` and 17 ``VSS`` straps
+on M9 over the full core height.
+
+The static drop limit is 3% of 0.63 V, which is 18.9 mV per rail, counted from the M9 pins.
+The memories draw 12 x 2.0 + 2.0 + 3.0 + 6 x 1.5 = 38 mW, which is 60 mA. The power of the
+standard cells comes from the activity of the workload run. Static IR drop has not been
+analysed yet.
+
+Clock trees
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Root
+     - Sinks
+   * - ``core_clk``
+     - west pin, ``u_core_test_mux``
+     - core registers and memory clock pins, the buffers' read side included
+   * - ``aclk``
+     - west pin, ``u_aclk_test_mux``
+     - bus slave
+   * - sample clock
+     - ``afe_a`` and ``afe_b`` pins, switch and ``u_sample_test_mux`` at the north centre
+     - capture units' sample side, wedge counter, buffers' write side
+   * - ``scan_clk``
+     - west pin, through the three test muxes
+     - every scan flip-flop
+
+In every mode and corner each tree must have an insertion delay of at most 350 ps and a
+skew of at most 80 ps. The sample clock is measured from its ``afe`` pin through the switch
+and the test mux. At the registers that talk across, the bus slave and the register file,
+``aclk`` must be balanced to ``core_clk`` within 40 ps. Clock pin slew must stay within
+60 ps.
+
+The farthest ``core_clk`` sinks are about 415 um of wire from the west pin, which costs
+about 150 ps before any cell. With LVT cells in the test mux, two distribution levels, a
+clock gate and a leaf buffer the insertion comes to about 366 ps, or 384 ps derated. So
+every clock buffer, clock gate and test mux is SLVT (``BUFx16f`` at the root, ``BUFx4`` to
+``BUFx16f`` in the tree, ``ICGx2`` in ``sbd_clock_gate``). Clock nets are routed on M4 to
+M7, and their parasitics are estimated on M5 and M6.
+
+The plan gives ``core_clk`` a trunk from the west root along the south band on M6, drawn
+at twice the normal width and spacing. Every net below the trunk's taps, gated ones
+included, then goes to the tree builder, so gated and free branches are balanced together.
+This trunk is not built yet. ``flow/cts.tcl`` builds every tree from its root with the
+stock builder, and that tree is over both limits (README, Targets against results).
+
+The memory clock pins are cut before the tree is built and hung back on the register tree,
+each through a ``BUFx12f`` leaf buffer of its own beside the nearest register leaf buffer.
+A separate macro tree would clock the memories well ahead of the registers, and a 25 fF
+clock pin on a register leaf would spoil its slew. ``aclk`` comes out far shorter than
+``core_clk``, so delay buffers (``BUFx4``) are added at its root until its mean arrival at
+the bus slave is within 20 ps of the register file's.
+
+The sample tree covers the capture area only. Every picosecond of its insertion adds hold
+padding to the 54 sample inputs, whose minimum input delay is 60 ps in mode A and 75 ps in
+mode B against the clock at its pin.
+
+Scan
+~~~~
+
+Before placement every positive-edge flip-flop outside the exceptions below is replaced by
+its scan twin, 6,100 in all. Eight chains are stitched after global placement, each within
+one clock tree, so no chain needs a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+   * - 0 to 5
+     - ``core_clk``
+     - the core flip-flops in order of position from west to east, in six equal parts
+   * - 6
+     - ``aclk``
+     - bus slave
+   * - 7
+     - sample clock
+     - sample side of the capture units and the wedge counter
+
+Within a chain the flip-flops are joined in serpentine columns of 64. The last flip-flop of
+each chain reaches ``scan_out`` through an AND with ``scan_mode``. The 38 non-scan
+flip-flops are the six reset synchronizers (``core``, ``bus``, ``sample`` and one in each
+capture unit, four flip-flops each) and the switch's twelve synchronizer and two enable
+flip-flops. The reset synchronizers begin with asynchronous-reset flip-flops, which have no
+scan twin in the kit, so each synchronizer is left out whole. Apart from its two
+synchronizers back to ``core_clk``, the switch runs on ``afe_a`` and ``afe_b`` ahead of
+every test mux. The 93 clock gates take ``scan_en`` on their test enable.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Flip-flops, clock gates and clock cells are SLVT, and synthesis maps the logic to LVT and
+RVT only. SLVT cells must stay at or below 32% of the standard cells, taps and fill not
+counted. The synthesized netlist has 33,009 RVT, 11,364 LVT and 6,240 SLVT cells (12.3%
+SLVT), which leaves room for the clock trees and timing repair. ``scripts/cell_mix.py``
+(``make cell-mix``) checks the share on the layout.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7, and M1 is used inside the cells and for the rails, so
+signal routing stays within M1 to M7. Clock nets use M4 to M7. Pins are on M4 and M5. M8
+and M9 carry the power grid only. Global routing leaves 25% of every signal layer's
+capacity free.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Setup uncertainty is 3% of each period, and hold uncertainty is 8 ps on every clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Hold uncertainty (ps)
+   * - ``core_clk``
+     - 888.9
+     - 26.7
+     - 8
+   * - ``aclk``
+     - 1,777.8
+     - 53.3
+     - 8
+   * - ``afe_a``
+     - 1,000
+     - 30.0
+     - 8
+   * - ``afe_b``
+     - 1,250
+     - 37.5
+     - 8
+   * - ``scan_clk``
+     - 5,000
+     - 150
+     - 8
+
+Every mode is timed at the slow corner (SS, 0.63 V, 100 C) and the fast corner with 5%
+on-chip variation, as early and late derates of 0.95 and 1.05 on cell and net delays. The
+memories have a typical view only, so their cell delays are derated by 10% (0.90 and 1.10)
+at every corner. With ideal clocks a ``core_clk`` path thus has 888.9 - 26.7 = 862.2 ps,
+which is 821 ps of nominal delay. Hold repair in the flow adds 10 ps above the uncertainty.
+
+RTL freeze
+----------
+
+The RTL is frozen from this revision on. A later change to the RTL needs a reason from a
+run record, a review row or a failing test, and that reason is written with the change.
+The pin order of the integration notes goes to both neighbours at this point.

@@ -60,6 +60,7 @@ export CLOCK_TREE_LAYERS := M5 M6
 export MIN_CLOCK_LAYER   := M4
 export CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS       := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ARGS          :=
 export MACRO_CLOCK_PINS  := clk wclk rclk
 export MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
 export ACLK_BALANCE_PS   := 20

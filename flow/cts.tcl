@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 # core_clk has no hand-built trunk on M6 yet. The stock builder makes every tree from its root, gated
 # branches included, so it also balances them against the free ones.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$::env(CTS_ARGS)
 
 # memories back on the tree
 proc register_leaves {net} {
@@ -163,4 +163,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-write_db $out/4_cts.odb
+write_db $out/4_1_cts.odb

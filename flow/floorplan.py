@@ -200,7 +200,19 @@ def add_pin(term, layer, x1, y1, x2, y2):
     pin.setPlacementStatus("FIRM")
 
 
+def bus_order(members):
+    # bits of a bus in ascending order, buses in the order the netlist gives them
+    def split(term):
+        match = re.fullmatch(r"(.*)\[(\d+)\]", term.getName())
+        return (match.group(1), int(match.group(2))) if match else (term.getName(), 0)
+    first = {}
+    for term in members:
+        first.setdefault(split(term)[0], len(first))
+    return sorted(members, key=lambda term: (first[split(term)[0]], split(term)[1]))
+
+
 def row_of_pins(members, edge, centre):
+    members = bus_order(members)
     start = centre - (len(members) - 1) * pitch // 2
     for index, term in enumerate(members):
         position = start + index * pitch

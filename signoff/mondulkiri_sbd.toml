@@ -40,3 +40,50 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and scan_en and scan_mode are held low in mission mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "aclk_rst_n", "u_csr.capture_reset"]
+modes = ["func_a", "func_b"]
+reason = "asynchronous reset pins, and the capture reset bit that is gated into the capture units' reset, each asserted at once and released through sbd_reset_sync in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "aclk_rst_n"]
+modes = ["scan_shift"]
+reason = "in shift the reset pins still reach only the reset synchronizers, which stay out of every chain, and no scan flip-flop has a reset pin, so shifting does not depend on the reset level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture*.handover_toggle", "u_capture*.ack_toggle"]
+reason = "hand-over toggle of each capture unit and its acknowledgement toggle, each through a two-stage sbd_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture*.u_reset_sync.release_q[1]"]
+reason = "state of each capture unit's sample-side reset, a level that its core side sees through a two-stage sbd_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.pause_request", "u_wedge_count.paused"]
+reason = "pause request and acknowledgement of a zone change, levels that each pass a two-stage sbd_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_switch.select_applied"]
+reason = "filtered select of the sample clock switch, synchronized separately in afe_a and in afe_b"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_switch.enable_a", "u_switch.enable_b"]
+reason = "enable flip-flops of the switch, synchronized into the other source clock for the cross-coupling and into core_clk for the done status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture*.field_burst", "u_capture*.field_wedge", "u_capture*.field_beats", "u_capture*.field_drops"]
+reason = "hand-over record, held from the toggle until the acknowledgement returns, and taken only when the synchronized toggle differs from the acknowledgement"
+
+[[crossing]]
+scheme = "static"
+from = ["u_csr.quiet_cycles"]
+reason = "GAP.quiet may change only while capture is held in reset, as the register map requires, so no wedge is numbered against a changing value"
