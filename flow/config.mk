@@ -65,6 +65,7 @@ export MACRO_CLOCK_PINS  := clk wclk rclk
 export MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
 export ACLK_BALANCE_PS   := 20
 export ACLK_DELAY_BUFFER := BUFx4_ASAP7_75t_SL
+export SHIFT_BALANCE_PS  := 20
 export SETUP_MARGIN_PS   := 0
 export HOLD_MARGIN_PS    := 10
 export TNS_END_PERCENT   := 100
