@@ -80,7 +80,8 @@
       "+test=drop_q",
       "+test=zones",
       "+test=zone_rate",
-      "+test=missed_wedge"
+      "+test=missed_wedge",
+      "+test=shared"
     ]
   },
   "spec": "doc/plan.rst",

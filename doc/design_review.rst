@@ -68,7 +68,7 @@ First review
      - serious
      - Every firmware write to a 64-bit macro word is a read-modify-write in the port that
        changes only the strobed bytes.
-     - bench run ``test=tables``
+     - bench runs ``test=tables`` and ``test=shared``
    * - R7
      - One pair's port could not make the 4:1 macro select, since a reader's four macros
        stand on both sides of the capture buffers.

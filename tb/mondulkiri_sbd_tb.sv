@@ -2,8 +2,8 @@
 
 module mondulkiri_sbd_tb;
 
-  localparam int PROGRAM_DEPTH = 1024;
-  localparam int SAMPLE_DEPTH = 65536;
+  localparam int PROGRAM_DEPTH = 2048;
+  localparam int SAMPLE_DEPTH = 131072;
   localparam int EXPECT_DEPTH = 256;
   localparam int BURST_STRIDE = 128;
 
@@ -11,7 +11,7 @@ module mondulkiri_sbd_tb;
   localparam logic [7:0] OP_WEDGE = 8'h04, OP_WAIT_IDLE = 8'h05, OP_WAIT_RESULTS = 8'h06;
   localparam logic [7:0] OP_DELAY = 8'h07, OP_LOG_CHECK = 8'h08, OP_FIGURE = 8'h09;
   localparam logic [7:0] OP_CORE_RESET = 8'h0A, OP_BUS_RESET = 8'h0B, OP_HELD_RESPONSE = 8'h0C;
-  localparam logic [7:0] OP_FIELDS = 8'h0D, OP_SCAN = 8'h0E, OP_AFE_B = 8'h0F;
+  localparam logic [7:0] OP_FIELDS = 8'h0D, OP_SCAN = 8'h0E, OP_AFE_B = 8'h0F, OP_LOG_FOLLOW = 8'h10;
 
   localparam logic [15:0] ADDR_ID = 16'h0000, ADDR_LOG = 16'h002C;
   localparam logic [1:0] RESP_OKAY = 2'b00, RESP_SLVERR = 2'b10;
@@ -195,6 +195,7 @@ module mondulkiri_sbd_tb;
   bit monitor_on = 0;
   int expect_pointer = 0;
   int log_count = 0;
+  int idle_write_steps = 0;
   int log_expect [256];
   longint latency [EXPECT_DEPTH];
 
@@ -264,9 +265,10 @@ module mondulkiri_sbd_tb;
   endtask
 
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           output logic [1:0] response);
+                           output logic [1:0] response, output int steps);
     bit aw_done = 0, w_done = 0, b_done = 0;
     int guard = 0;
+    steps = 0;
     awaddr = address;
     wdata = data;
     wstrb = strobe;
@@ -287,6 +289,7 @@ module mondulkiri_sbd_tb;
         if (!(aw_done && w_done)) fail("write response ahead of its address or data");
         b_done = 1;
       end
+      if (aw_done && w_done) steps++;
       if (++guard > 2000) abort($sformatf("write to %04h never completes", address));
     end
     bready = 0;
@@ -345,6 +348,28 @@ module mondulkiri_sbd_tb;
       for (int w = 0; w < 4; w++)
         check_read(16'h2000 + 16'(16 * (n % 256) + 4 * w), record[32 * w +: 32], mask[32 * w +: 32], RESP_OKAY);
     end
+  endtask
+
+  // the newest record is read back to back while results arrive, so that some reads meet a record write
+  task automatic log_follow(input int count);
+    int reads = 0, waited = 0;
+    while (expect_pointer < count) begin
+      if (log_count > 0) begin
+        int n, index;
+        logic [127:0] record, mask;
+        n = log_count - 1;
+        index = log_expect[n % 256];
+        record = expected_record(index);
+        mask = expected_mask(index);
+        check_read(16'h2000 + 16'(16 * (n % 256) + 4 * (reads % 4)), record[32 * (reads % 4) +: 32],
+                   mask[32 * (reads % 4) +: 32], RESP_OKAY);
+        reads++;
+      end else begin
+        bus_step();
+      end
+      if (++waited > 20000) abort($sformatf("result %0d never arrives, %0d received", expect_pointer, log_count));
+    end
+    $display("%0d log reads while results arrived", reads);
   endtask
 
   // the core reset is asserted on the edge that takes the write, so the write is in flight when the
@@ -591,10 +616,19 @@ module mondulkiri_sbd_tb;
       mask = command[71:40];
       case (op)
         OP_WRITE: begin
-          axi_write(address, data, command[71:68], response);
+          int steps;
+          axi_write(address, data, command[71:68], response, steps);
           if (response !== command[67:66])
             fail($sformatf("write of %08h to %04h: response %0d, expected %0d", data, address, response,
                            command[67:66]));
+          // a write to a macro that the solver is not reading must not wait for it
+          if (command[64]) begin
+            idle_write_steps = steps;
+            $display("table write on an idle block answered in %0d bus cycles", steps);
+          end
+          if (command[65] && steps != idle_write_steps)
+            fail($sformatf("write to %04h answered in %0d bus cycles, %0d on an idle block", address, steps,
+                           idle_write_steps));
         end
         OP_READ: check_read(address, data, mask, command[39:38]);
         OP_POLL: begin
@@ -625,6 +659,7 @@ module mondulkiri_sbd_tb;
         end
         OP_DELAY: wait_cycles(int'(command[31:0]));
         OP_LOG_CHECK: log_check(int'(command[15:0]));
+        OP_LOG_FOLLOW: log_follow(int'(command[15:0]));
         OP_FIGURE: figure(int'(command[119:112]), int'(command[111:104]), int'(command[31:16]), int'(command[15:0]));
         OP_CORE_RESET: core_reset_test(address, data, mask);
         OP_BUS_RESET: bus_reset_test(address, data, command[68]);
