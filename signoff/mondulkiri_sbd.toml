@@ -87,3 +87,13 @@ reason = "hand-over record, held from the toggle until the acknowledgement retur
 scheme = "static"
 from = ["u_csr.quiet_cycles"]
 reason = "GAP.quiet may change only while capture is held in reset, as the register map requires, so no wedge is numbered against a changing value"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "accesses are 32 bits wide, so address bits 1:0 are ignored, and the protection type is accepted and ignored, as the interface specifies"
