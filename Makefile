@@ -16,21 +16,26 @@ final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
 # A stage reruns when the hash of its inputs changes, since the checkout's file dates are new in every session.
+# The inputs are its files and the values of the settings that its scripts read, so a later stage's setting
+# leaves the earlier stages alone.
+used_settings = $(sort $(shell grep -ohE 'env.[A-Z_]+|environ..[A-Z_]+' $(1) | sed -E 's/^[a-z]+[^A-Z]+//'))
+
 define input_hash
 $(FLOW_DIR)/$(1).hash: FORCE
 	@mkdir -p $$(@D)
-	@{ echo $(2); cat $(2); } | sha256sum > $$@.new
+	@{ echo $(2); cat $(2); $(foreach setting,$(call used_settings,$(2)),echo '$(setting)=$($(setting))';) } \
+	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call input_hash,synth,$(VERILOG_FILES) flow/synth.tcl flow/config.mk))
-$(eval $(call input_hash,floorplan,flow/floorplan.tcl flow/floorplan.py flow/scan.py flow/pdn.tcl flow/config.mk $(CONSTRAINTS)))
-$(eval $(call input_hash,place,flow/place.tcl flow/sample_clock.py flow/scan.py flow/detail_place.tcl flow/report.tcl flow/config.mk $(CONSTRAINTS)))
-$(eval $(call input_hash,cts,flow/cts.tcl flow/shift_hold.tcl flow/config.mk $(CONSTRAINTS)))
-$(eval $(call input_hash,grt,flow/global_route.tcl flow/config.mk $(CONSTRAINTS)))
-$(eval $(call input_hash,drt,flow/detail_route.tcl flow/config.mk))
-$(eval $(call input_hash,final,flow/final.tcl flow/config.mk))
-$(eval $(call input_hash,gds,flow/gds.py flow/config.mk))
+$(eval $(call input_hash,synth,$(VERILOG_FILES) flow/synth.tcl))
+$(eval $(call input_hash,floorplan,flow/floorplan.tcl flow/floorplan.py flow/scan.py flow/pdn.tcl $(CONSTRAINTS)))
+$(eval $(call input_hash,place,flow/place.tcl flow/sample_clock.py flow/scan.py flow/detail_place.tcl flow/report.tcl $(CONSTRAINTS)))
+$(eval $(call input_hash,cts,flow/cts.tcl flow/shift_hold.tcl $(CONSTRAINTS)))
+$(eval $(call input_hash,grt,flow/global_route.tcl $(CONSTRAINTS)))
+$(eval $(call input_hash,drt,flow/detail_route.tcl))
+$(eval $(call input_hash,final,flow/final.tcl))
+$(eval $(call input_hash,gds,flow/gds.py))
 
 define timed
 	@start=$$(date +%s); $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }; \

@@ -66,3 +66,35 @@ tree itself takes about 250 ps, four of its levels being delay buffers that the 
 adds to balance the gated branches. The 350 ps limit is not met by any of these settings.
 The architecture's answer, a trunk on M6 along the south band with every net below its
 taps handed to the builder, is not built.
+
+Memory clock buffers at the memory pins
+---------------------------------------
+
+After the clock-tree stage the log memory's clock pin sees 99 ps of slew (slow corner),
+because its own buffer stands beside the nearest register leaf buffer, 52 um away, and
+drives that wire. A trial built the same tree with each memory buffer at its memory's
+clock pin instead, from the same placed database (commit ``d1965cc``, own build folder,
+clock report and global-route report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory buffer
+     - core_clk insertion, slow (ps)
+     - core_clk skew, slow (ps)
+     - setup WNS after global route (ps)
+     - hold WNS after global route, fast (ps)
+   * - beside the register leaf (kept)
+     - 523.9, at the log's clock pin
+     - 159.6
+     - -0.7
+     - +9.8 (func_a), +6.2 (scan_shift)
+   * - at the memory pin
+     - 531.0, at a correlator register
+     - 166.7
+     - -0.9
+     - +4.0 (func_a), +1.9 (scan_shift)
+
+The long input wires then load the register leaf nets that feed the memory buffers, and
+the registers on those nets came later than the log had, so the skew did not improve and
+the change was not taken.
