@@ -66,8 +66,9 @@ export MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
 export ACLK_BALANCE_PS   := 20
 export ACLK_DELAY_BUFFER := BUFx4_ASAP7_75t_SL
 export SHIFT_BALANCE_PS  := 20
-export SETUP_MARGIN_PS   := 0
+export SETUP_MARGIN_PS   := 15
 export HOLD_MARGIN_PS    := 10
+export SHIFT_HOLD_MARGIN_PS := 20
 export TNS_END_PERCENT   := 100
 
 # global routing

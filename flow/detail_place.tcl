@@ -10,7 +10,14 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# port buffers
+# The scan_out gates and the reset pins would otherwise meet logic straight from the pin.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 # electrical repair
+# scan_en and scan_mode are held by case analysis in every mode, so repair_design would leave their nets,
+# which reach every scan flip-flop and clock gate, without a buffer tree. The case is lifted for the repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
 global_connect

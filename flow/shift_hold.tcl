@@ -57,7 +57,7 @@ detailed_placement
 # hold repair
 estimate_parasitics -placement
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -30,14 +30,6 @@ netlist=$out/layout.v
 
 # cell models
 python3 scripts/kit_cell_models.py "$out/cells" || fail "cell models"
-# The scan flops declare delayed_D__bar and its kin beside the delayed inputs, and the zero-delay copies tie those
-# to timing-only nets as well. The extra assigns are dropped, since they would fight the gates that drive the nets.
-sed -i '/assign delayed_\w*__bar = /d' "$out"/cells/*.v
-# The kit ships models for its RVT cells only, so the LVT cells get renamed copies as the SLVT cells do.
-for file in "$out"/cells/asap7sc7p5t_*_TT_[0-9]*[0-9].v; do
-  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$file" > "${file%.v}_L.v"
-done
-cp "$FLOW_HOME/platforms/asap7/verilog/stdcell/empty.v" "$out/cells/physical_cells.v"
 
 python3 tests/scan/chains.py "$netlist" "$chains" "$out/plusargs.txt" | tee "$out/chains.log"
 traced=${PIPESTATUS[0]}

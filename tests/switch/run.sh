@@ -62,12 +62,6 @@ if [ -n "$top" ]; then
   } > "$out/top/switch_in_top.v"
 
   python3 "$root/scripts/kit_cell_models.py" "$out/top/cells" || result "cell models"
-  # The scan flops' delayed_*__bar nets are timing-only and would be driven twice by the zero-delay copies.
-  sed -i '/assign delayed_\w*__bar = /d' "$out"/top/cells/*.v
-  for file in "$out"/top/cells/asap7sc7p5t_*_TT_[0-9]*[0-9].v; do
-    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$file" > "${file%.v}_L.v"
-  done
-  cp "$FLOW_HOME/platforms/asap7/verilog/stdcell/empty.v" "$out/top/cells/physical_cells.v"
   iverilog -g2012 -o "$out/top/switch.vvp" -s tb_clock_switch "$here/tb_clock_switch.sv" "$out/top/switch_in_top.v" \
     "$out/top/layout.v" "$root"/tb/macros/*.sv "$out"/top/cells/*.v > "$out/top/build.log" 2>&1 \
     || { grep -v sorry "$out/top/build.log" | head -20; result "build"; }
