@@ -157,3 +157,42 @@ Second review
      - A filter without reset passes the select to the switch only after it has been
        steady for 16 core cycles, longer than any switch.
      - switch bench with core resets during a switch
+
+Faults found in the layout
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - In shift every domain runs on scan_clk, and the sample tree reached its registers
+       121 ps before the core tree. Hold repair in shift then slowed mission paths that
+       share cones with sample to core paths.
+     - moderate
+     - Buffers on the sample test mux's scan clock input, used in shift only, bring the
+       two trees within 20 ps before hold repair.
+     - timing in scan_shift at both corners
+   * - L2
+     - scan_en and scan_mode are constants under case analysis in every mode, so the
+       flow's electrical repair left scan_en as one net of 6,100 pins.
+     - serious
+     - Detailed placement lifts the case analysis for its repair, which builds buffer
+       trees on both nets.
+     - slew check of the sign-off command
+   * - L3
+     - The scan_out gates and aclk_rst_n met logic straight from the pin.
+     - minor
+     - Every input and output gets a port buffer in detailed placement.
+     - port buffer check of the sign-off command
+   * - L4
+     - Each capture regfile met one M5 strap per supply, and its current gave a 5.25%
+       static drop against a 3% limit.
+     - serious
+     - M5 straps every 2.16 um across the memories and M7 straps every 10.8 um.
+     - IR check of the sign-off command

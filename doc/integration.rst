@@ -162,7 +162,7 @@ Supply
 ``VDD`` and ``VSS`` reach the block through M9 straps across the full core height, from
 4.311 um to 97.209 um above the south edge, and the SoC grid connects to them. The block
 uses every layer from M1 to M9, and M8 and M9 carry its power grid only. The block's static
-drop limit of 3% of 0.63 V, 18.9 mV per rail, counts from these straps, so the drop
+drop limit of 3% of the supply per rail (21 mV at the typical 0.7 V) counts from these straps, so the drop
 of the SoC grid comes on top of it. The memories alone draw 38 mW. The last table under
 Pin order gives the strap positions.
 

@@ -664,8 +664,8 @@ Power grid
      - vertical
      - 0.120
      - 0.072
-     - 5.4
-     - straps over the logic and across every memory
+     - 5.4 over the logic, 2.16 across every memory
+     - straps
    * - M6
      - horizontal
      - 0.288
@@ -676,7 +676,7 @@ Power grid
      - vertical
      - 0.544
      - 0.480
-     - 21.6
+     - 10.8
      - joins M6 to M8, which both run horizontally
    * - M8
      - horizontal
@@ -697,7 +697,11 @@ the V6 spacing rule, and those from M8 to M9 a cut pitch of 0.114 um. Tap cells 
 25 um in every row and at each row end. The supply pins are 17 ``VDD`` and 17 ``VSS`` straps
 on M9 over the full core height.
 
-The static drop limit is 3% of 0.63 V, which is 18.9 mV per rail, counted from the M9 pins.
+The static drop limit is 3% of the supply per rail, counted from the M9 pins. The sign-off
+command reads it at the typical corner (0.7 V, so 21 mV). The memory straps are denser than
+the core's because an 8.36 um regfile crossed by one strap per supply read a 5.25% drop in
+the first sign-off run, and the M7 straps are doubled because M7 carries almost no signal
+wiring.
 The memories draw 12 x 2.0 + 2.0 + 3.0 + 6 x 1.5 = 38 mW, which is 60 mA. The power of the
 standard cells comes from the activity of the workload run. Static IR drop has not been
 analysed yet.
