@@ -148,9 +148,23 @@ plain_flops = [plain(cell.getName()) for cell in cells
                if re.match(r"DFFHQN", cell.getMaster().getName())
                and not any(fnmatch.fnmatchcase(plain(cell.getName()), pattern) for pattern in skip)]
 scan_flops = [cell for cell in cells if cell.getMaster().getName().startswith("SDFH")]
+
+
+# the net behind the buffer tree that repair builds on scan_en
+def source(net):
+    for _ in range(64):
+        if net is None:
+            return None
+        driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if driver is None or not driver.getInst().getMaster().getName().startswith("BUF"):
+            return net
+        net = driver.getInst().findITerm("A").getNet()
+    return None
+
+
 unstitched = [plain(cell.getName()) for cell in scan_flops
-              if cell.findITerm("SI").getNet() is None or cell.findITerm("SE").getNet() is None
-              or cell.findITerm("SE").getNet().getName() != "scan_en"]
+              if cell.findITerm("SI").getNet() is None or source(cell.findITerm("SE").getNet()) is None
+              or source(cell.findITerm("SE").getNet()).getName() != "scan_en"]
 report("scan flip-flops", scan_flops and not plain_flops and not unstitched,
        f"{len(scan_flops)} scan flops, {len(plain_flops)} plain flops outside the exceptions {plain_flops[:3]}, "
        f"{len(unstitched)} without scan_en or scan input")
