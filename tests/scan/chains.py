@@ -29,6 +29,16 @@ if not scan_flops:
     print(f"FAIL netlist: no scan flip-flops in {netlist}")
     sys.exit(1)
 
+# the net behind the buffer trees that repair builds on scan_en and scan_mode
+def source(net):
+    for _ in range(64):
+        name = driver.get(net)
+        if name is None or not re.match(r"(BUF|HB)", masters[name]):
+            return net
+        net = pins[name].get("A")
+    return net
+
+
 # each chain from scan_out back through the output gate, buffers, inverters and flops
 failures = 0
 seen = set()
@@ -50,7 +60,7 @@ for index in range(chain_count):
         master = masters[name]
         connections = pins[name]
         if master.startswith("SDFH"):
-            if connections.get("SE") != "scan_en":
+            if source(connections.get("SE")) != "scan_en":
                 problem = f"{name} has SE on {connections.get('SE')}"
                 break
             if name in seen:
@@ -65,8 +75,9 @@ for index in range(chain_count):
         elif master.startswith("INV"):
             invert ^= 1
             net = connections.get("A")
-        elif master.startswith("AND2") and length == 0 and "scan_mode" in (connections.get("A"), connections.get("B")):
-            net = connections["A"] if connections.get("B") == "scan_mode" else connections["B"]
+        elif master.startswith("AND2") and length == 0 and "scan_mode" in (source(connections.get("A")),
+                                                                            source(connections.get("B"))):
+            net = connections["A"] if source(connections.get("B")) == "scan_mode" else connections["B"]
         else:
             problem = f"{name} ({master}) drives {net}"
             break

@@ -9,10 +9,14 @@ port and enter a 256-record wedge log, and firmware loads the tables over AXI4-L
 block is one flat ASAP7 level, `mondulkiri_sbd`, with a 1.125 GHz core clock at SS 0.63 V
 100 C, about 51,000 cells and 20 SRAM macros on a 367 x 93 um strip.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/final.png)
 
-The design is **not signed off**. It is placed, not yet routed; see the table below and
-`signoff/pending`.
+The design is **not signed off**. The routed database has been through the whole sign-off
+run in func_a, func_b and scan_shift at the slow and fast corners; the result and every
+open item are under Sign-off below and in `signoff/pending`.
+
+The RTL is frozen from the revision that holds this paragraph. Later RTL changes need a
+reason from a run record, a review row or a failing test.
 
 ## Test
 
@@ -24,6 +28,18 @@ four-state reset check, each also shown to fail on a bad input), the flow throug
 placement with its placement and supply checks, `signoff run --early` on the placed
 database, and the floorplan check. `.ci/run` installs the Python packages it needs and runs
 the same command.
+
+## Sign-off
+
+    make signoff
+
+This rebuilds the flow from synthesis to GDS, runs `signoff run
+signoff/mondulkiri_sbd.toml --record` (which writes `runs/signoff.csv`), and then the
+project's own checks on the final database: the scan shift simulation through all eight
+chains, the clock-switch test on the routed netlist, the cell mix (SLVT share), the clock
+report (insertion, skew, aclk against core_clk) and the four-state reset check. It takes
+about 1.5 hours on 8 threads, most of it in detailed routing. Only SIGNOFF PASS from the
+command counts as signed off.
 
 ## Tools
 
@@ -51,7 +67,7 @@ The ASAP7 kit and its memories are read from the OpenROAD flow scripts' platform
 | `constraints/` | one SDC per mode |
 | `flow/` | synthesis script and OpenROAD stages, settings in `flow/config.mk` |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface and integration notes, design review |
 | `runs/` | table of runs and the records of runs that decided something |
 
 ## Targets against results
