@@ -77,9 +77,6 @@ export ROUTING_ADJUSTMENT := 0.25
 # detailed routing
 export DETAIL_ROUTE_THREADS := 8
 
-# routed ECO
-export ECO_SETUP_MARGIN_PS := 10
-
 # fill and stream
 export FILL_CELLS      := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 export CELL_GDS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

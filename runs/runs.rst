@@ -49,8 +49,38 @@ Runs
      - 0
      - not run
      - 66,427 cells after the tree
+   * - pins in bus order
+     - ``b5fbeed``
+     - placement
+     - -36.7
+     - -106
+     - not run
+     - not run
+     - not run
+     - 6,458 um2 of cells
+   * - shift balance, first routed run
+     - ``3a27273``
+     - GDS, whole signoff
+     - -6.1 (signoff)
+     - -8.4 (signoff)
+     - -3.7 scan_shift fast (signoff)
+     - 0
+     - 0
+     - 7,950 um2 of cells
+   * - grid, port buffers, scan_en tree
+     - ``6bce360``
+     - GDS, whole signoff
+     - -0.73 (signoff)
+     - -0.73 (signoff)
+     - +2.7 scan_shift fast (signoff)
+     - 0
+     - 0
+     - 8,334 um2 of cells
 
 WNS and TNS are core_clk setup at the slow corner in func_a (func_b is equal). The
-placement rows use ideal clocks and estimated parasitics. The last row is from the stage
-scripts run in a separate build folder on the placed database of the third row; its
-detailed routing did not finish.
+placement rows use ideal clocks and estimated parasitics. The rows marked signoff are the
+whole sign-off run on extracted parasitics, whose slack figures take the worst of every
+mode and corner; hold there is the worst mode at the fast corner. DRC is the router's
+count, and the kit's DRC deck passed in both routed runs. The row "clock tree and global
+route" is from the stage scripts run in a separate build folder on the placed database of
+the row before it, and its detailed routing did not finish.

@@ -1,4 +1,4 @@
-# deliberate test bug: every LVT cell of the layout is put in its SLVT flavour
+# deliberate test bug: every LVT and RVT cell of the layout is put in its SLVT flavour
 import sys
 import odb
 
@@ -7,8 +7,11 @@ odb.read_db(db, sys.argv[1])
 swapped = 0
 for inst in db.getChip().getBlock().getInsts():
     name = inst.getMaster().getName()
-    if name.endswith("_ASAP7_75t_L"):
-        inst.swapMaster(db.findMaster(name[:-1] + "SL"))
-        swapped += 1
+    for flavor in ("_ASAP7_75t_L", "_ASAP7_75t_R"):
+        if name.endswith(flavor):
+            master = db.findMaster(name[:-len(flavor)] + "_ASAP7_75t_SL")
+            if master is not None:
+                inst.swapMaster(master)
+                swapped += 1
 print(f"{swapped} cells swapped to SLVT")
 odb.write_db(db, sys.argv[2])

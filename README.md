@@ -72,30 +72,37 @@ The ASAP7 kit and its memories are read from the OpenROAD flow scripts' platform
 
 ## Targets against results
 
-Figures at the slow corner name the run that made them; the runs are listed in
-`runs/runs.rst`. Commit `e0c79bf` is the RTL of every figure below.
+Every figure names its run; the runs are listed in `runs/runs.rst`. The routed figures are
+from the database built by the flow of commit `6bce360` (`make build/flow/6_final.gds`)
+and its whole sign-off run (`signoff run signoff/mondulkiri_sbd.toml --record`, figures
+in `runs/signoff.csv`). Figures that touch the memories rest on their typical-only timing
+views and on the specified memory power, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, placed (func_a, func_b; ideal clocks, 5% OCV, 10% on memories) | WNS no worse than -44 ps | -20.2 ps, TNS -60 ps | placement, `make place` |
-| core_clk setup after clock tree and global route | 0 ps | -95.3 ps, 23 endpoints in the solver | global route, `build/h8` stages |
-| hold after global route, func_a/func_b (slow / fast) | 0 ps | +18.9 / +8.4 ps | global route |
-| hold after global route, scan_shift | 0 ps | -107.9 ps, 7 endpoints (not met) | global route |
-| global route overflow | 0 | 0 | global route |
-| insertion delay, core_clk (slow) | 350 ps | 481.7 ps (not met) | clock tree, `make clock-report` |
-| skew, core_clk (slow) | 80 ps | 122.0 ps (not met) | clock tree |
-| aclk against core_clk at the bus registers | 40 ps | 46.8 ps slow, 33.9 ps fast (not met) | clock tree |
-| starting utilization | 53% | 53.0% | floorplan check |
-| SLVT share of cells | at most 32% | 11.0% placed, 14.9% after the clock tree | `make cell-mix` |
-| cells with `CORR_WIDTH` 4 | about 52,000 | 50,613 and 20 memories | synthesis |
+| whole sign-off run, func_a, func_b, scan_shift at SS and FF | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slew (one tie net), port buffers (scan_out), setup -0.73 ps and the scan_in input delay are pending | sign-off, `6bce360` |
+| core_clk setup, routed (slow) | 0 ps | -0.73 ps, 1 endpoint (not met) | sign-off |
+| hold, routed (fast) | 0 ps | +3.6 ps func_a, +2.7 ps scan_shift | sign-off |
+| core_clk setup, placed (ideal clocks) | WNS no worse than -44 ps | -36.7 ps, TNS -106 ps | `make place`, `b5fbeed` |
+| router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass (LVS traces metal to the cell pins, asap7 has no device deck) | sign-off |
+| static IR drop | at most 3% | 2.23% (15.6 mV at the typical 0.7 V) | sign-off |
+| power on the workload run | reported | 128.9 mW, of which 117.3 mW memories | sign-off |
+| core_clk insertion and skew (slow) | 350 ps, 80 ps | 255.9 ps, 54.2 ps | `make clock-report`, routed |
+| sample clock insertion and skew (slow) | 350 ps, 80 ps | 229.3 ps, 6.4 ps | `make clock-report` |
+| scan_clk insertion and skew (slow) | 350 ps, 80 ps | 309.6 ps, 75.2 ps | `make clock-report` |
+| aclk against core_clk at the registers that talk across | 40 ps | 65.8 ps slow, 41.2 ps fast (not met) | `make clock-report` |
+| starting utilization | 53% | 52.9% | `make check-floorplan` |
+| SLVT share of cells | at most 32% | 11.5% (31.1% of cell area) | `make cell-mix`, routed |
+| cells with `CORR_WIDTH` 4 | about 52,000 | 50,613 and 20 memories at synthesis | `make synth` |
 | field cycles (128 samples) | at most 64 | 32 | bench, workload run |
-| iteration cycles | at most 10 | 10 | bench, every run that solves |
-| coverage, lines / branches | 90% / 90% | 99.7% / 97.7% | `signoff --only coverage` |
-| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 | `signoff --only mutants` |
-| 200 zone switches (phase at least 500 ps, switch within 8 new-clock cycles) | pass | pass on RTL and on the placed netlist (min phase 500 ps, at most 6 edges) | `tests/switch/run.sh` |
-| detailed routing, DRC, LVS, IR drop, power | sign-off | not run yet | |
+| iteration cycles | at most 10 | 10 | bench |
+| coverage, lines / branches | 90% / 90% | 99.75% / 98.37% | `signoff --only coverage` |
+| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | `signoff --only mutants` |
+| scan chains | 8 by domain, every scan flip-flop | 6,100 flip-flops in 8 chains, shifted through in simulation | `make scan-shift`, routed |
+| 200 zone switches (phase at least 500 ps) | pass | pass on RTL and on the routed netlist | `make switch-netlist` |
 
-Detailed routing was started once on the global-route database and did not finish, so no
-routed database, GDS or full sign-off run exists yet. Skew and insertion are over their
-limits because the tree was built with the stock builder; the south-band M6 trunk of the
-plan is not built.
+The whole run in `signoff/pending` keeps each miss with its figure. The trunk on M6 along
+the south band that the plan gives for core_clk is not built: the stock tree builder
+makes the core_clk tree, and the routed clock report above is within the insertion and
+skew limits without it. The clock-tree stage's own estimates, on the platform's wire
+model, read about 500 ps and 190 ps and are recorded in `runs/2026-12-22-clock-tree.rst`.
