@@ -83,3 +83,8 @@ again, so the committed flow rebuilds the database of this record. The three ite
 in ``signoff/pending``. The next attempt should either destroy every signal wire and
 keep the guides, or move the tie split, the scan_out buffers and the setup margin into
 the placement and clock-tree stages, where they cost no reroute.
+
+With the misses listed in ``signoff/pending`` (commit ``72e240a``), the whole run on the
+same database ends::
+
+    SIGNOFF OPEN mondulkiri_sbd (not signed off): 25 passed; open: slack, electrical, sdc; not applicable: frozen, antenna, rebuilt, levels, faults, record
