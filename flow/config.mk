@@ -124,6 +124,8 @@ export ECO_FUNC_MODE      := func_a
 export ECO_HOLD_MARGIN_PS := 12
 # one BUFx4 delay buffer on a test mux's scan input, routed (fifth run: 21.7 to 23.3 ps)
 export ECO_BALANCE_STEP_PS := 22
+# slew and capacitance repaired this many percent inside their limits on the extracted view
+export ECO_SLEW_MARGIN := 5
 
 # fill and stream
 export FILL_CELLS      := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

@@ -1,9 +1,9 @@
 # Routed ECO on the extracted parasitics of the routed database. First aclk is brought to core_clk by the delay
 # buffers after its test mux, from the gap that flow/eco_measure.tcl read in a mission mode. Then, in one mode
 # (ECO_MODE), in shift, the aclk and sample trees are brought to the mean latency of all scan_clk registers by
-# the delay buffers on their test muxes' scan inputs, and hold is repaired where it lies under
-# ECO_HOLD_MARGIN_PS. Only the new cells are placed. The router cannot take a
-# routed database and route only the changed nets: in a new session it routed every net again over the wires
+# the delay buffers on their test muxes' scan inputs, slew is repaired, and hold is repaired where it lies
+# under ECO_HOLD_MARGIN_PS. Only the new and resized cells are placed. The router cannot take a routed
+# database and route only the changed nets: in a new session it routed every net again over the wires
 # in place (670,770 violations at 30% of its first pass on the fifth run's database). So once cells are added,
 # every signal net's wires are taken out and the block is routed again along its global routes, which are kept.
 # With nothing to repair the routed database passes unchanged.
@@ -146,6 +146,30 @@ if {$::env(ECO_MODE) eq "scan_shift"} {
   }
 }
 
+# slew on the routed parasitics
+# The placement estimate reads a long net's slew short, so the repair after the tree leaves it: in the seventh
+# run the enable of the split solver pipe gates (u_solver/looping, twelve gate copies along 160 um) read
+# 0.297 ns there and 0.334 ns on the extracted parasitics, against the limit of 0.32. Slew, capacitance and
+# fanout are repaired here on the extracted view, ECO_SLEW_MARGIN percent inside the limit. A resized cell
+# is placed again with the new ones.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+puts "ECO: [sta::max_slew_violation_count] pins over their slew limit on the routed parasitics"
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr changed
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+    incr changed
+  }
+}
+puts "ECO: [sta::max_slew_violation_count] pins over their slew limit after repair; resized: $resized"
+
 set hold_ps [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "ECO %s: worst hold %.1f ps, setup %.1f ps on the routed parasitics (margin %s ps)" \
   $::env(ECO_MODE) $hold_ps [expr {[sta::worst_slack_cmd max] * 1e12}] $::env(ECO_HOLD_MARGIN_PS)]
@@ -164,7 +188,7 @@ report_worst_slack -max
 # only the new cells move, unless they find no room among the others
 set new {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  if {[dict exists $before [$inst getName]] && [$inst getName] ni $resized} {
     if {![$inst isFixed]} {
       $inst setPlacementStatus LOCKED
     }
