@@ -124,6 +124,16 @@ export ECO_FUNC_MODE      := func_a
 export ECO_HOLD_MARGIN_PS := 12
 # one BUFx4 delay buffer on a test mux's scan input, routed (fifth run: 21.7 to 23.3 ps)
 export ECO_BALANCE_STEP_PS := 22
+# core_clk tree buffers resized on the extracted view (flow/eco_measure.tcl): at most this many moves, each
+# keeping the skew within ECO_TREE_SKEW_PS and setup and hold slack at or above the lower of their value
+# before and these floors
+export ECO_TREE_MOVES := 16
+# the latest core_clk arrival aimed at: the specification's 350 ps less 10 ps, since a removed buffer's moved
+# loads are timed without their wire until routed
+export ECO_TREE_TARGET_PS := 340
+export ECO_TREE_SKEW_PS := 70
+export ECO_TREE_SETUP_PS := 5
+export ECO_TREE_HOLD_PS := 5
 # slew and capacitance repaired this many percent inside their limits on the extracted view
 export ECO_SLEW_MARGIN := 5
 

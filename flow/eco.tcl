@@ -1,4 +1,5 @@
-# Routed ECO on the extracted parasitics of the routed database. First aclk is brought to core_clk by the delay
+# Routed ECO on the extracted parasitics of the routed database, from the database that flow/eco_measure.tcl
+# wrote with the core_clk tree's latest path made faster. First aclk is brought to core_clk by the delay
 # buffers after its test mux, from the gap that flow/eco_measure.tcl read in a mission mode. Then, in one mode
 # (ECO_MODE), in shift, the aclk and sample trees are brought to the mean latency of all scan_clk registers by
 # the delay buffers on their test muxes' scan inputs, slew is repaired, and hold is repaired where it lies
@@ -17,7 +18,7 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco_tree.odb
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -41,7 +42,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getPlacementStatus]
 }
 global_route -start_incremental
-set changed 0
+# clock buffers resized in flow/eco_measure.tcl are placed again with the new cells
+set file [open $out/5_3_eco_resized.txt]
+set tree_resized [split [string trim [read $file]] \n]
+close $file
+set changed [llength $tree_resized]
 
 # takes out the delay buffer that a net alone drives, if its name starts with prefix
 proc remove_delay_buffer {net prefix} {
@@ -158,7 +163,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [sta::max_slew_violation_count] pins over their slew limit on the routed parasitics"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
-set resized {}
+set resized $tree_resized
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
