@@ -100,6 +100,23 @@ for {set i 0} {$i < abs($steps)} {incr i} {
   incr changed
 }
 
+# scan_clk straight into the core_clk test mux
+# In shift the core_clk tree is reached through the scan_clk root buffer (flow/trunk.tcl), which also drives
+# the long feed to the aclk and sample test muxes: in the seventh run the core_clk mux's scan input saw the
+# clock 21 ps after the port, and scan_clk's insertion (399 ps) lay that much above core_clk's. The mux beside
+# the port takes the clock from the port's own net; the root buffer keeps the feed, and the aclk and sample
+# trees are set against the new mean below.
+if {$::env(ECO_MODE) eq "scan_shift"} {
+  set port_net [[$block findBTerm scan_clk] getNet]
+  set core_scan_input [[$block findInst {u_core_test_mux\/u_mux}] findITerm B1]
+  if {[$core_scan_input getNet] ne $port_net} {
+    $core_scan_input disconnect
+    $core_scan_input connect $port_net
+    puts "ECO: u_core_test_mux/u_mux/B1 on the scan_clk port's net"
+    incr changed
+  }
+}
+
 # aclk and sample trees against core_clk in shift
 # The tree stage balances the aclk and sample trees in shift on the placement estimate (flow/shift_hold.tcl),
 # with delay buffers on each test mux's scan input that act in shift alone. Here the mean latency of the
