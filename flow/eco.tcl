@@ -80,11 +80,19 @@ proc remove_delay_buffer {net prefix} {
 # The tree stage balanced aclk on the placement estimate (flow/cts.tcl). Here the middle of the bus slave's
 # arrivals is brought to that of the register file's, whole delay steps of ECO_BALANCE_STEP_PS after the
 # aclk test mux, added or taken out of the chain that the tree stage built. These buffers act in every mode,
-# so they come before the shift-mode balance below.
+# so they come before the shift-mode balance below. A step is taken only where it brings the middles closer
+# by more than 2 ps: a step's routed delay varies (21.7 to 23.3 ps in the fifth run), and the ninth run's gap
+# of -11.0 ps, rounded to one step out, came out 15.3 ps the other way (aclk against core_clk 43.2 ps worst
+# pair, over the limit of 40) where no step would have left about 7 ps.
 set file [open $out/5_3_eco_aclk.txt]
 set aclk_gap [string trim [read $file]]
 close $file
-set steps [expr {round($aclk_gap / double($::env(ECO_BALANCE_STEP_PS)))}]
+set step_ps [expr {double($::env(ECO_BALANCE_STEP_PS))}]
+set steps [expr {int($aclk_gap / $step_ps)}]
+set rest [expr {$aclk_gap - $steps * $step_ps}]
+if {abs($rest) - abs(abs($rest) - $step_ps) > 2.0} {
+  incr steps [expr {$rest > 0 ? 1 : -1}]
+}
 puts [format "ECO: core_clk %.1f ps behind aclk at the registers that talk across: %d delay steps" $aclk_gap $steps]
 set aclk_mux_y [[$block findInst {u_aclk_test_mux\/u_mux}] findITerm Y]
 set aclk_xy [lmap value [lrange [$aclk_mux_y getAvgXY] 1 2] {expr {$value / double([$block getDbUnitsPerMicron])}}]
