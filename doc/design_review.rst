@@ -239,3 +239,27 @@ Faults found in the layout
        built, and the global-route stage's electrical repair lifts the case on ``scan_en``
        and ``scan_mode``.
      - slew check of the sign-off command
+   * - L9
+     - The enable of the split ``u_solver/u_pipe_gate`` copies (one net to twelve gates
+       along 160 um) read 0.297 ns on the placement estimate and 0.334 ns extracted,
+       against 0.32 ns.
+     - moderate
+     - The routed ECO repairs slew and capacitance on the extracted parasitics, 5% inside
+       the limits.
+     - slew check of the sign-off command
+   * - L10
+     - The tree stage gave delay buffers to the taps that the placement estimate read
+       early; extracted, two of them were the latest, and core_clk insertion read 373.7 ps
+       (scan_clk 399.2 ps) against 350 ps.
+     - moderate
+     - The routed ECO takes delay buffers out of the latest core_clk path, or makes its
+       buffers larger, on the extracted parasitics until the latest arrival is within
+       340 ps, and puts the core_clk test mux's scan input on the scan_clk port's net.
+     - insertion items of the clock report
+   * - L11
+     - The ECO's second routing left one memory write-data pin open twice (sixth and ninth
+       runs) with no router violation counted.
+     - major
+     - Open: no repair in the flow; the whole sign-off run's routing and LVS checks find
+       it.
+     - routing and lvs checks of the sign-off command

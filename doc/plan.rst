@@ -802,6 +802,27 @@ shift, the buffers on the ``aclk`` and sample muxes' scan inputs by each tree's 
 mean of all ``scan_clk`` registers. It then repairs shift-mode hold to 12 ps and, since the
 router cannot route only the changed nets of a routed database, routes the block again.
 
+The same estimate misplaces the taps against each other: the seventh run's tree stage gave
+delay buffers to taps 0, 1, 2 and 5, and extracted, taps 5 and 2 were the latest (tap means
+318 to 344 ps, latest sink 374 ps). From the ninth run the ECO therefore first makes the
+latest core_clk path faster on the extracted parasitics, in func_a (``flow/eco_measure.tcl``):
+move by move, a delay buffer on that path (the taps' delay buffers, the builder's
+``delaybuf`` cells) comes out, or a buffer there is made one or two sizes larger, while setup
+stays above 5 ps, hold outside core_clk above 5 ps, and skew within 70 ps, until the latest
+arrival is within 340 ps. Larger buffers on that path read later in trials (their input
+loads the stage before), so the moves are mostly removals. The hold from core_clk to
+core_clk that a removal opens is left to the shift session's repair, which times both the
+functional and the scan inputs on the same tree. The ECO also puts the core_clk test mux's
+scan input on the ``scan_clk`` port's own net (the root buffer drives the long feed to the
+other muxes and put 21 ps on core_clk's path in shift), and repairs slew on the extracted
+view (``ECO_SLEW_MARGIN``, 5%): the placement estimate read the split solver gates' enable
+at 0.297 ns, extraction at 0.334 ns (limit 0.32). On the ninth run this took core_clk
+insertion from 373.7 to 344.3 ps and skew from 69.3 to 60.6 ps (slow), and scan_clk
+insertion from 399.2 to 350.0 ps; the tenth run, in which an aclk delay step is taken only
+where it brings the middles more than 2 ps closer, met every clock limit at both corners
+(core_clk 343.5 ps and 59.8 ps, scan_clk 348.1 ps, aclk against core_clk 35.2 ps, slow) and
+passed the whole sign-off run (``runs/2026-12-23-eighth-to-tenth-runs.rst``).
+
 The trunk's first routed run (``runs/2026-12-23-fifth-run.rst``, the flow of ``087d1a1``)
 drew 166 um of the feed and 224 um of the spine on M6 at 0.160 um (``make trunk-check``), and
 routed with 0 router violations. With the wire parasitics (the clock report as corrected in

@@ -121,6 +121,33 @@ Runs
      - 0
      - 0
      - 8,214 um2 of cells
+   * - slew repaired in the routed ECO (eighth run, from the seventh's routing)
+     - ``71b11b7``
+     - GDS, whole signoff, SIGNOFF PASS
+     - +23.3 (signoff)
+     - 0 (signoff)
+     - +10.4 (signoff)
+     - 0
+     - 0
+     - 8,214 um2 of cells
+   * - core_clk tree and scan root in the routed ECO (ninth run, from the seventh's routing)
+     - ``c3e71d5``
+     - GDS, whole signoff, SIGNOFF FAIL (1 net open after the ECO's routing)
+     - +11.9 (signoff)
+     - 0 (signoff)
+     - +10.5 (signoff)
+     - 0
+     - 0
+     - 8,234 um2 of cells
+   * - the same ECO from a fresh routing at 8 threads (tenth run)
+     - ``62f225d``
+     - GDS, whole signoff, SIGNOFF PASS; every layout check passed
+     - +9.7 (signoff)
+     - 0 (signoff)
+     - +10.3 (signoff)
+     - 0
+     - 0
+     - 8,234 um2 of cells
 
 WNS and TNS are core_clk setup at the slow corner in func_a (func_b is equal). The
 placement rows use ideal clocks and estimated parasitics. The rows marked signoff are the

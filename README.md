@@ -11,22 +11,16 @@ block is one flat ASAP7 level, `mondulkiri_sbd`, with a 1.125 GHz core clock at 
 
 ![Routed layout](runs/final.png)
 
-The routed database built by the flow of commit `f76331b` passed the whole sign-off run
-in func_a, func_b and scan_shift at the slow and fast corners with an empty pending list:
-**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record
-not applicable), recorded in `runs/2026-12-23-fourth-signoff.rst`; the same database also passed with the
-release bars (`--release`: SIGNOFF PASS, 29 checks). What that run
-estimated or left out is listed under Targets against results below. The project's own
-clock report timed routed databases without wire parasitics until this revision
-(`extract_parasitics` alone does not annotate the timer); measured again with them, the
-signed-off database misses the specification's core_clk insertion and skew, scan_clk
-insertion and skew, and aclk-to-core_clk limits (below). Those misses stand open.
-
-The flow now builds the core_clk trunk by default, splits the largest clock gates, and ends
-routing with a routed ECO stage (below). Its first two runs with the trunk as default, the
-sixth and seventh, are recorded in `runs/2026-12-23-sixth-seventh-runs.rst`; their results
-are given under Latest runs. The table under Targets against results still gives the
-signed-off fourth run.
+The routed database built by this revision's flow (the tenth run, flow of `62f225d`)
+passed the whole sign-off run in func_a, func_b and scan_shift at the slow and fast corners
+with no sign-off item pending: **SIGNOFF PASS** (28 checks passed; frozen, antenna,
+rebuilt, levels, faults and record not applicable), and again with the release bars
+(`--release`: SIGNOFF PASS, 29 checks), recorded in
+`runs/2026-12-23-eighth-to-tenth-runs.rst`; `runs/signoff.csv` and `runs/final.png` are
+from it. The project's own checks on it (`make -k layout-checks`) all passed, the clock report
+included: every clock meets the specification's insertion (350 ps), skew (80 ps) and aclk
+against core_clk (40 ps) limits in every mode at both corners. What that run estimated or
+left out is listed under Targets against results below.
 
 The RTL is frozen from the revision that holds this paragraph. Later RTL changes need a
 reason from a run record, a review row or a failing test.
@@ -55,9 +49,12 @@ the core_clk trunk when the flow builds it (`scripts/trunk_check.py`: its cells 
 order, every tap on the spine, the rule, and the share of its horizontal wire drawn on M6 at
 the rule's width; skipped with `CORE_CLK_TRUNK = 0`) and the four-state reset
 check. The flow's stage `5_3_eco` (`flow/eco_measure.tcl`, `flow/eco.tcl`) sits between
-detailed routing and fill: on the routed database's extracted parasitics it sets the aclk
-delay buffers against core_clk (read in func_a), brings the aclk and sample trees to the
-mean scan_clk latency in shift, and repairs shift-mode hold to a 12 ps margin. The router
+detailed routing and fill: on the routed database's extracted parasitics it takes delay
+buffers out of the latest core_clk path, or makes its buffers larger, until the latest
+arrival is within 340 ps (read in func_a, with setup, hold outside core_clk and skew bounded),
+sets the aclk delay buffers against core_clk, puts the core_clk test mux's scan input on the
+scan_clk port's net, brings the aclk and sample trees to the mean scan_clk latency in shift,
+repairs slew 5% inside its limit, and repairs shift-mode hold to a 12 ps margin. The router
 cannot route only the changed nets of a routed database, so when the ECO changes a cell it
 routes the whole block again along its global routes. The whole target takes about 3 hours
 on 8 threads, most of it in the two detailed routing runs. Only SIGNOFF PASS from the
@@ -95,28 +92,29 @@ The ASAP7 kit and its memories are read from the OpenROAD flow scripts' platform
 ## Targets against results
 
 Every figure names its run; the runs are listed in `runs/runs.rst`. The routed figures are
-from the database built by the flow of commit `f76331b` (`make build/flow/6_final.gds`),
-its whole sign-off run (`signoff run signoff/mondulkiri_sbd.toml --record`, figures in
-`runs/signoff.csv`) and the project's checks of `make signoff` on it, recorded in
-`runs/2026-12-23-fourth-signoff.rst`. Figures that touch the memories rest on their
+from the tenth run's database (`make build/flow/6_final.gds` with the flow of `62f225d`; its
+tree stage and global route are the seventh run's, whose inputs are unchanged), its whole
+sign-off run (`signoff run signoff/mondulkiri_sbd.toml -j 12 --record`, figures in
+`runs/signoff.csv`) and `make -k layout-checks` on it, recorded in
+`runs/2026-12-23-eighth-to-tenth-runs.rst`. Figures that touch the memories rest on their
 typical-only timing views and on the specified memory power, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| whole sign-off run, func_a, func_b, scan_shift at SS and FF | SIGNOFF PASS | SIGNOFF PASS, no sign-off item pending | sign-off, `f76331b` |
-| setup, routed (slow) | 0 ps | +31.3 ps | sign-off |
-| hold, routed (fast) | 0 ps | +4.7 ps func_a, +2.8 ps scan_shift | sign-off |
+| whole sign-off run, func_a, func_b, scan_shift at SS and FF | SIGNOFF PASS | SIGNOFF PASS, no sign-off item pending; also with `--release` | sign-off, tenth run |
+| setup, routed (slow) | 0 ps | +9.7 ps | sign-off |
+| hold, routed (fast) | 0 ps | +10.3 ps func_a, +10.9 ps func_b, +10.9 ps scan_shift | sign-off |
 | core_clk setup, placed (ideal clocks) | WNS no worse than -44 ps | -36.7 ps, TNS -106 ps | `make place`, `b5fbeed` |
 | router violations, DRC deck, LVS | 0, pass, pass | 0, pass (84 of 418 windows drawn by the command), pass (LVS traces metal to the cell pins, asap7 has no device deck) | sign-off |
 | static IR drop | at most 3% | 2.23% (15.6 mV at the typical 0.7 V) | sign-off |
-| power on the workload run | reported | 128.9 mW, of which 117.3 mW memories | sign-off |
-| core_clk insertion and skew (slow / fast) | 350 ps, 80 ps | **missed**: 437.2 / 318.3 ps, 116.3 / 106.5 ps | `make clock-report`, routed, with the wire parasitics |
-| sample clock insertion and skew (slow) | 350 ps, 80 ps | 267.0 ps, 14.1 ps | `make clock-report` |
-| scan_clk insertion and skew (slow / fast) | 350 ps, 80 ps | **missed**: 471.6 / 340.2 ps, 141.1 / 123.2 ps | `make clock-report` |
-| aclk against core_clk at the registers that talk across | 40 ps | **missed**: 87.7 ps slow, 51.5 ps fast | `make clock-report` |
-| hold padding of the north-edge inputs at the pins | at the pins (project limit 25 um) | farthest 19.6 um (536 buffers on 54 inputs) | `make input-padding`, routed |
+| power on the workload run | reported | 129.4 mW, of which 117.3 mW memories | sign-off |
+| core_clk insertion and skew (slow / fast) | 350 ps, 80 ps | 343.5 / 253.0 ps, 59.8 / 53.1 ps | `make clock-report`, routed, with the wire parasitics |
+| sample clock insertion and skew (slow) | 350 ps, 80 ps | 276.9 ps (func_b; 271.9 func_a), 17.0 ps | `make clock-report` |
+| scan_clk insertion and skew (slow / fast) | 350 ps, 80 ps | 348.1 / 254.8 ps, 59.8 / 53.1 ps | `make clock-report` |
+| aclk against core_clk at the registers that talk across | 40 ps | 35.2 ps slow, 35.1 ps fast | `make clock-report` |
+| hold padding of the north-edge inputs at the pins | at the pins (project limit 25 um) | farthest 19.9 um (533 buffers on 54 inputs) | `make input-padding`, routed |
 | starting utilization | 53% | 52.9% | `make check-floorplan` |
-| SLVT share of cells | at most 32% | 11.7% (31.3% of cell area) | `make cell-mix`, routed |
+| SLVT share of cells | at most 32% | 12.6% of 63,855 cells (32.6% of cell area) | `make cell-mix`, routed |
 | cells with `CORR_WIDTH` 4 | about 52,000 | 50,613 and 20 memories at synthesis; 47,141 with buffers and ties set aside (9% under the plan; the size check's note names the locked ceiling of 104,000 as "planned") | `make synth`; sign-off size check |
 | field cycles (128 samples) | at most 64 | 32 | bench, workload run |
 | iteration cycles | at most 10 | 10 | bench |
@@ -135,10 +133,9 @@ so their paths, power and IR drop are estimates; crossings inside the register-f
 are not seen and scan_shift is not searched for crossings; the DRC deck ran on 84 of the
 die's 418 windows; the kit has no LVS device deck and no antenna rules. The 25 um limit of
 the input padding check is the project's own, set after a trial on the second routed run
-(doc/plan.rst, Clock trees). The clock figures above are the signed-off database measured
-again by the corrected clock report; the figures that the earlier records give for it and
-for the earlier runs (255.9 ps and 54.2 ps for core_clk, 31.6 ps for aclk) were timed
-without wire parasitics and are void.
+(doc/plan.rst, Clock trees). The clock figures above are timed with the wire parasitics;
+the figures that the records of the fourth run and before give (255.9 ps and 54.2 ps for
+core_clk, 31.6 ps for aclk) were timed without them and are void.
 
 The core_clk trunk on M6 along the south band that the plan gives is built by the flow with
 `CORE_CLK_TRUNK = 1` in `flow/config.mk`, at 0.160 um (twice the minimum width, 0.064 um, is
@@ -153,15 +150,28 @@ endpoint at +2.8 ps), and aclk against core_clk (87.4 ps slow, 77.7 ps fast) and
 
 ## Latest runs
 
-Both recorded in `runs/2026-12-23-sixth-seventh-runs.rst`. The sixth run (flow of
-`ca935c0`) routed with 0 router violations and passed slack in every mode and corner (setup
-+31.0 ps, hold +4.2 ps), but the ECO's second routing left two memory write-data nets open,
-so its whole sign-off run ended SIGNOFF FAIL (routing, lvs, parasitics). Its clock report
-before the ECO read core_clk 391.0 ps insertion and 70.0 ps skew, aclk against core_clk
-48.1 ps, scan_clk 416.0 ps and 70.0 ps (slow). The seventh run (flow of `9a0996f`, this
-revision's flow) ended SIGNOFF FAIL on one check only, electrical: slew of 0.334 ns against
-0.32 ns on the enable pins of the split `u_solver/u_pipe_gate` copies; slack, LVS, DRC, IR
-and the rest passed (setup +23.3 ps, hold +10.5 ps). The project's layout checks have not
-been run on either database, so the clock limits (350 ps insertion, 80 ps skew, 40 ps aclk)
-are not measured on them; the last measured figures are the fourth and fifth runs' above.
+The sixth and seventh runs are recorded in `runs/2026-12-23-sixth-seventh-runs.rst`, the
+eighth to tenth in `runs/2026-12-23-eighth-to-tenth-runs.rst`. The seventh run (flow of
+`9a0996f`) ended SIGNOFF FAIL on slew alone (0.334 ns against 0.32 ns on the enable of the
+split `u_solver/u_pipe_gate` copies, which the placement estimate read at 0.297 ns). The
+eighth run, the seventh's routing with the ECO of `71b11b7` (slew repaired on the extracted
+view), passed the whole sign-off run (SIGNOFF PASS, and again with `--release`), but its
+clock report missed the insertion limit at the slow corner (core_clk 373.7 ps, scan_clk
+399.2 ps).
 
+The ninth run (the same routing, with the ECO of `c3e71d5`) took five buffers of the latest
+core_clk path out or up a size and put the core_clk test mux's scan input on the scan_clk
+port's net: core_clk 344.3 ps and scan_clk 350.0 ps (slow), but aclk against core_clk read
+43.2 ps slow and 51.1 ps fast, since the ECO rounded a gap of -11.0 ps to one aclk step out
+(`62f225d` no longer does), and its whole sign-off run ended SIGNOFF FAIL on one open net:
+the ECO's second routing left `u_table_port4/g_macro[0]`'s `wd_in[46]` unconnected, the
+same memory pin as in the sixth run, while the router counted 0 violations. The tenth run
+(above) routed that pin. This fault of the router struck two of the five ECO routings so
+far and its cause is not found; only the whole sign-off run shows it. OpenROAD's
+`report_parasitic_annotation` names the net on the extracted routing, but routing that one
+net again in a new session did not serve (25 minutes and 894 router violations in its first
+pass; stopped), so the flow has no repair for it.
+
+The tree moves cost setup: +23.3 ps in the eighth run, +9.7 ps in the tenth. The margins
+left at the slow corner are small: scan_clk insertion 1.9 ps, core_clk 6.5 ps, aclk against
+core_clk 4.8 ps.
