@@ -93,7 +93,8 @@ The ASAP7 kit and its memories are read from the OpenROAD flow scripts' platform
 
 Every figure names its run; the runs are listed in `runs/runs.rst`. The routed figures are
 from the tenth run's database (`make build/flow/6_final.gds` with the flow of `62f225d`; its
-tree stage and global route are the seventh run's, whose inputs are unchanged), its whole
+tree stage and global route are the seventh run's, whose inputs are unchanged, and ran at 4
+threads; a clean `make` runs them at 8, which has not been run with this flow), its whole
 sign-off run (`signoff run signoff/mondulkiri_sbd.toml -j 12 --record`, figures in
 `runs/signoff.csv`) and `make -k layout-checks` on it, recorded in
 `runs/2026-12-23-eighth-to-tenth-runs.rst`. Figures that touch the memories rest on their
