@@ -33,7 +33,7 @@ $(eval $(call input_hash,synth,$(VERILOG_FILES) flow/synth.tcl))
 $(eval $(call input_hash,floorplan,flow/floorplan.tcl flow/floorplan.py flow/scan.py flow/pdn.tcl $(CONSTRAINTS)))
 $(eval $(call input_hash,place,flow/place.tcl flow/sample_clock.py flow/scan.py flow/detail_place.tcl flow/report.tcl $(CONSTRAINTS)))
 $(eval $(call input_hash,cts,flow/cts.tcl flow/trunk.tcl flow/shift_hold.tcl $(CONSTRAINTS)))
-$(eval $(call input_hash,grt,flow/global_route.tcl flow/trunk.tcl $(CONSTRAINTS)))
+$(eval $(call input_hash,grt,flow/global_route.tcl flow/routed_rc.tcl flow/trunk.tcl $(CONSTRAINTS)))
 $(eval $(call input_hash,drt,flow/detail_route.tcl))
 $(eval $(call input_hash,eco,flow/extract.tcl flow/eco_measure.tcl flow/eco.tcl flow/trunk.tcl $(CONSTRAINTS)))
 $(eval $(call input_hash,final,flow/final.tcl))
@@ -102,7 +102,7 @@ endef
 $(FLOW_DIR)/4_report.txt: $(FLOW_DIR)/4_cts.odb flow/timing_report.tcl
 	$(call stage_report,4_cts)
 
-$(FLOW_DIR)/5_report.txt: $(FLOW_DIR)/5_1_grt.odb flow/timing_report.tcl
+$(FLOW_DIR)/5_report.txt: $(FLOW_DIR)/5_1_grt.odb flow/timing_report.tcl flow/routed_rc.tcl
 	$(call stage_report,5_1_grt)
 
 # CI fails on a constraint that matches nothing. Unconstrained endpoints are judged by the sign-off
@@ -127,6 +127,13 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/3_place.odb flow/config.mk
 	@! $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/3_place.odb tests/cases/floorplan_bad_layers.mk \
 	  > $(FLOW_DIR)/check_floorplan_bad.log 2>&1 || { echo "the floorplan check passed a bad input"; exit 1; }
+	@$(OPENROAD_PYTHON) tests/cases/floorplan_bad_pins.py $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/floorplan_bad_pins.odb \
+	  > $(FLOW_DIR)/check_floorplan_bad_pins.log 2>&1
+	@! $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/floorplan_bad_pins.odb flow/config.mk \
+	  >> $(FLOW_DIR)/check_floorplan_bad_pins.log 2>&1 || { echo "the floorplan check passed a memory off its track"; exit 1; }
+	@grep -q "^FAIL memory pins on M5 tracks" $(FLOW_DIR)/check_floorplan_bad_pins.log \
+	  || { echo "the floorplan check failed the moved memory, but not on its pins"; exit 1; }
+	@rm -f $(FLOW_DIR)/floorplan_bad_pins.odb
 
 check-place: $(FLOW_DIR)/3_place.odb
 	$(OPENROAD) flow/check_place.tcl
@@ -264,10 +271,13 @@ layout-checks: scan-shift switch-netlist cell-mix clock-report input-padding $(i
 signoff: $(FLOW_DIR)/6_final.gds
 	@failed=0; \
 	$(MAKE) handoff || failed=1; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(FLOW_THREADS) --record || failed=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(FLOW_THREADS) --record > build/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) unit-tests || failed=1; \
-	$(MAKE) layout-checks LAYOUT_DB=$(FLOW_DIR)/6_final.odb CLOCK_DB=$(FLOW_DIR)/6_final.odb PADDING_DB=$(FLOW_DIR)/6_final.odb || failed=1; \
+	$(MAKE) -j3 -Otarget layout-checks LAYOUT_DB=$(FLOW_DIR)/6_final.odb CLOCK_DB=$(FLOW_DIR)/6_final.odb \
+	  PADDING_DB=$(FLOW_DIR)/6_final.odb || failed=1; \
 	$(MAKE) abstract-check || failed=1; \
+	wait $$run || failed=1; \
+	cat build/signoff_run.log; \
 	exit $$failed
 
 # hand-off views from the final database; the flow is not run again

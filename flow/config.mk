@@ -1,5 +1,6 @@
 export DESIGN_NAME  := mondulkiri_sbd
-export FLOW_THREADS := 8
+# Results repeat exactly only at one thread count, so it is pinned here for every stage.
+export FLOW_THREADS := 14
 export FLOW_DIR     := build/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -51,14 +52,16 @@ export SCAN_SKIP        := *reset_sync* u_switch/u_sync_* u_switch/enable_*
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 export PLACE_DENSITY     := 0.62
-export CLOCK_WIRE_LAYER  := M5
+# Clock wire on the placement estimate, from the extracted clock nets of the eleventh run, whose wire the global
+# router put on M2 to M4 (doc/plan.rst, Wire parasitics). The platform's figure is 51 ohm/um.
+export CLOCK_WIRE_RES    := 2.22E-02
+export CLOCK_WIRE_CAP    := 1.53E-01
 export PORT_BUFFER       := BUFx4_ASAP7_75t_R
 export TIE_SEPARATION    := 5
 
 # clock tree
-# Every clock buffer is SLVT, and clock wires are estimated on M5 and M6, where the trees are routed.
+# every clock buffer is SLVT
 export REPAIR_MODE       := func_a
-export CLOCK_TREE_LAYERS := M5 M6
 export MIN_CLOCK_LAYER   := M4
 export CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS       := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
@@ -105,14 +108,21 @@ export SHIFT_BALANCE_PS  := 20
 export SHIFT_ACLK_BALANCE_PS := -30
 export SETUP_MARGIN_PS   := 25
 export HOLD_MARGIN_PS    := 10
-export SHIFT_HOLD_MARGIN_PS := 20
+# The routed ECO repairs shift hold again on extracted parasitics at ECO_HOLD_MARGIN_PS, so the tree stage aims
+# at the same margin. At 20 ps, 3,833 of its 4,806 buffers went on chain neighbours needing 4.5 to 6.3 ps.
+export SHIFT_HOLD_MARGIN_PS := 12
 export TNS_END_PERCENT   := 100
 
 # global routing
 export ROUTING_ADJUSTMENT := 0.25
+# Wire on the global routes (flow/routed_rc.tcl): per layer, resistance and capacitance per um as extracted on the
+# eleventh run's signal nets, and the routed length against the guides' (doc/plan.rst, Wire parasitics).
+export ROUTED_LAYER_RC := M2 2.97E-02 1.62E-01 M3 3.13E-02 1.55E-01 M4 1.80E-02 1.81E-01 \
+  M5 1.90E-02 1.35E-01 M6 1.19E-02 1.68E-01
+export GUIDE_LENGTH_FACTOR := 0.86
 
 # detailed routing
-export DETAIL_ROUTE_THREADS := 8
+export DETAIL_ROUTE_THREADS := 14
 
 # routed ECO (flow/eco.tcl)
 # Hold in the shift mode is repaired once more on the routed database's extracted parasitics. The margin
@@ -136,9 +146,8 @@ export ECO_TREE_SETUP_PS := 5
 export ECO_TREE_HOLD_PS := 5
 # slew and capacitance repaired this many percent inside their limits on the extracted view
 export ECO_SLEW_MARGIN := 5
-# nets routed again after the ECO: all, or changed (those whose connections or cells changed; tried on the
-# eleventh run's routed database and not yet shown by a whole run)
-export ECO_REROUTE := all
+# nets routed again after the ECO: all, or changed (those whose connections or cells changed)
+export ECO_REROUTE := changed
 
 # fill and stream
 export FILL_CELLS      := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

@@ -275,7 +275,20 @@ foreach net [$block getNets] {
 }
 puts "ECO: wires of $cleared nets taken out ($::env(ECO_REROUTE))"
 set_thread_count $::env(DETAIL_ROUTE_THREADS)
-detailed_route -output_drc $out/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231) in nets that the ECO left alone. The
+# routing is then taken out of every signal net and done again.
+if {[catch {detailed_route -output_drc $out/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+  puts "ECO: detailed routing stopped ($message); every signal net routed again"
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "ECO: wires of $cleared more nets taken out"
+  detailed_route -output_drc $out/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
 check_antennas -report_file $out/5_3_antennas.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"

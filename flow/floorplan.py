@@ -51,11 +51,28 @@ assert len(tables) == 12 and len(buffers) == 6, "memory instances not found"
 placed = {}
 
 
+# The memories' pins are reached by planar M4 wires only. In two ECO routings the mirrored memory whose pin
+# column lay 2 nm west of an M5 track was left with one pin open, so every pin column is put on an M5 track,
+# as the one memory whose column fell on a track already was.
+track_origin, _, track_step = block.findTrackGrid(tech.findLayer("M5")).getGridPatternX(0)
+
+
+def pin_column(inst):
+    centres = {(iterm.getBBox().xMin() + iterm.getBBox().xMax()) // 2
+               for iterm in inst.getITerms() if iterm.getMTerm().getSigType() == "SIGNAL"}
+    assert len(centres) == 1, f"{inst.getName()}: pins in more than one column"
+    return centres.pop()
+
+
 def place(inst, x, y, orient):
     x = snap_up(x, site, core.xMin())
     y = snap(y, track_y)
     inst.setOrient(orient)
     inst.setLocation(x, y)
+    east = -(pin_column(inst) - track_origin) % track_step
+    if inst.getBBox().xMax() + east > core.xMax():
+        east -= track_step
+    inst.setLocation(x + east, y)
     inst.setPlacementStatus("FIRM")
     placed[inst.getName()] = inst
     return inst

@@ -15,6 +15,7 @@ for line in open(settings_file):
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
 block = db.getChip().getBlock()
+tech = db.getTech()
 dbu = block.getDbUnitsPerMicron()
 core = block.getCoreArea()
 die = block.getDieArea()
@@ -68,6 +69,17 @@ for inst in memories:
         off_row.append(plain(inst.getName()))
 report("macro rows", not off_row, f"not flush with the north or south edge on an M4 track: {off_row}")
 
+track_origin, _, track_step = block.findTrackGrid(tech.findLayer("M5")).getGridPatternX(0)
+off_track = []
+for inst in memories:
+    columns = {(iterm.getBBox().xMin() + iterm.getBBox().xMax()) // 2
+               for iterm in inst.getITerms() if iterm.getMTerm().getSigType() == "SIGNAL"}
+    misses = sorted({(column - track_origin) % track_step for column in columns} - {0})
+    if misses:
+        off_track.append((plain(inst.getName()), [um(miss) for miss in misses]))
+report("memory pins on M5 tracks", len(memories) == 20 and not off_track,
+       f"pin columns off an M5 track (um past it): {off_track}")
+
 pairs = {}
 for inst in memories:
     match = re.fullmatch(r"u_table_port(\d)/\D*(\d)\D*/u_macro", plain(inst.getName()))
@@ -79,7 +91,8 @@ for port, pair in sorted(pairs.items()):
     west, east = sorted(pair.values(), key=lambda inst: inst.getBBox().xMin())
     facing = west.getOrient() == "MY" and east.getOrient() == "R0"
     gap = east.getBBox().xMin() - west.getBBox().xMax()
-    if not facing or west.getBBox().yMin() != east.getBBox().yMin() or abs(gap - channel) > round(0.054 * dbu):
+    # the channel may grow by a site's snap and an M5 track's step
+    if not facing or west.getBBox().yMin() != east.getBBox().yMin() or abs(gap - channel) > round(0.102 * dbu):
         unpaired.append(port)
 report("table pairs", len(pairs) == 6 and not unpaired, f"ports whose macros do not face one channel: {unpaired}")
 
