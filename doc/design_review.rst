@@ -261,27 +261,31 @@ Faults found in the layout
      - The ECO's second routing left one memory write-data pin open twice (sixth and ninth
        runs) with no router violation counted.
      - major
-     - Open. The memories' pins have planar access points only (the router's pin access
+     - The memories' pins have planar access points only (the router's pin access
        found 2,627 planar and no via access points on them), and this memory's pin column
-       lies 2 nm short of an M5 track, where the others lie on a track or 4 nm or more
-       from one (eleventh run). The fix, every memory placed with its pin
-       column on an M5 track or at least 12 nm from one, is not in the flow yet. The whole sign-off
-       run's routing and LVS checks find the open.
-     - routing and lvs checks of the sign-off command
+       lay 2 nm short of an M5 track, where the others lay on a track or 4 nm or more
+       from one (eleventh run). From the twelfth run on every memory is placed with its pin
+       column on an M5 track, and the routed ECO routes only the nets it changed, so the
+       memories' nets keep their first routing.
+     - floorplan check (memory pins on M5 tracks), routing and lvs checks of the sign-off
+       command
    * - L12
      - The tree stage estimates clock wire on M5 and M6, but 80% of it is routed on M2 to
        M4, since the global router does not apply the clock layer range to the tree's
        nets: insertion read 421.5 ps estimated and 373.7 ps extracted (eleventh run).
      - moderate
-     - Open: corrected clock wire figures are derived in the plan (Wire parasitics) and
-       need a whole run before they enter the flow.
+     - The measured clock wire figures (plan, Wire parasitics) are used from the twelfth
+       run on. On the same tree they move the mean latencies by less than 1 ps, so the
+       rest of the difference lies in the buffers' loads and slews and stays with the
+       routed ECO's tree moves.
      - ``make wire-compare``, insertion items of the clock report
    * - L13
      - The tree stage and the shift stage put 10,669 hold buffers in, most of them for a
        derated spread of 55 to 67 ps between registers of one clock and, in shift, for
        the direct scan paths between chain neighbours under a 20 ps margin.
      - moderate
-     - Open: a tree with less leaf spread, chains stitched along shared leaf buffers after
-       the tree and a shift margin matched to the estimate's error. A delay at each
-       clock gate was tried and saved 216 buffers, so it was not taken.
+     - The shift stage's margin is the routed ECO's (12 ps) from the twelfth run on. Open:
+       a tree with less leaf spread and chains stitched along shared leaf buffers after
+       the tree. A delay at each clock gate was tried and saved 216 buffers, so it was not
+       taken.
      - ``scripts/hold_causes.py`` on the tree stage's databases

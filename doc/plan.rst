@@ -382,6 +382,15 @@ the filtered select is high and the other is low.
 A switch completes within eight cycles of the new clock, counted from the change of the
 filter output.
 
+The requirements ask for no high or low phase under 500 ps, which is exactly half of
+``afe_a``'s period. Every cell between the pin and a flip-flop delays rising and falling
+edges differently, so on the routed netlist one phase of ``afe_a`` is shorter than 500 ps
+without any switch (eleventh run, slow corner: 491 ps at the switch output and 476 ps at
+the capture flip-flops). The switch test therefore holds each measuring point to its own
+steady ``afe_a`` phase, which shows any phase that a switch shortens. The literal 500 ps
+at the flip-flops is not met, and meeting it would need a duty-cycle margin from the
+synthesizers that the requirements do not give.
+
 Zone changes
 ~~~~~~~~~~~~
 
@@ -518,7 +527,10 @@ Memory placement
 outline, so the positions below are the result for the present core and not fixed numbers.
 Every memory stands flush with the north or south core edge on an M4 track. Orientations
 are R0 and MY only, since the pins are on M4 along one side of the macro (the west side in
-R0).
+R0). The pins can only be reached by planar M4 wires, and each memory's pin column is
+placed on an M5 track, up to 47 nm east of its site-snapped position (west for the log at
+the core's east edge). A mirrored memory whose column lay 2 nm off a track was left with
+an open pin in two ECO routings.
 
 .. list-table::
    :header-rows: 1
@@ -957,10 +969,10 @@ be estimated with the lower layers' resistance.
 Wire parasitics
 ~~~~~~~~~~~~~~~
 
-The tree stage times clocks on the placement estimate with clock wire at the mean of the
-kit's M5 and M6 figures (15.6 ohm/um, 0.174 fF/um). The global-route stage and its repair
-use the kit's per-layer figures on the global route guides. Sign-off extracts the routed
-wire with the kit's extraction rules. ``make wire-compare`` compares the three views net by
+Up to the eleventh run the tree stage timed clocks on the placement estimate with clock wire
+at the mean of the kit's M5 and M6 figures (15.6 ohm/um, 0.174 fF/um), and the global-route
+stage and its repair used the kit's per-layer figures on the global route guides. Sign-off
+extracts the routed wire with the kit's extraction rules. ``make wire-compare`` compares the three views net by
 net on a routed database. It writes both estimates as SPEF from the global-route database,
 extracts the routed database as sign-off does, and fits the extracted capacitance and
 resistance of each net to its routed length per layer. On the eleventh run
@@ -1011,11 +1023,45 @@ which raises its RC product by 25%. The global-route estimate reads 24% more cap
 and resistance than extraction on signal nets. The per-layer figures account for 6% of it
 (weighted by the routed wire, the extracted M2 and M5 lie lowest against the kit), and
 guides longer than the routed wire for the rest, so the extracted per-layer figures and a
-length factor of 0.86 on the guides would close the gap. These settings change the tree, the aims of its balance steps and every repair
-after it, so they go into the flow only with a whole run that shows them. On the eleventh
-run's tree stage the placement view read ``core_clk`` insertion at 421.5 ps and scan_clk at
-448.4 ps (slow corner, clock wire on M5 in the clock report), where extraction of the
-routed database read 373.7 ps and 399.3 ps. The sample clock agreed within 0.5 ps.
+length factor of 0.86 on the guides close the gap.
+
+The flow uses both corrections from the twelfth run on. Every stage that estimates clock
+wire on placement takes 22.2 ohm/um and 0.153 fF/um (``CLOCK_WIRE_RES`` and
+``CLOCK_WIRE_CAP``), and the global-route stage, its repair and its timing report take the
+extracted per-layer figures times 0.86 (``ROUTED_LAYER_RC``, ``GUIDE_LENGTH_FACTOR``,
+``flow/routed_rc.tcl``). The trunk keeps its own wire figures.
+
+On the eleventh run's tree stage the placement view read ``core_clk`` insertion at 421.5 ps
+and scan_clk at 448.4 ps (slow corner, clock wire on M5 in the clock report), where
+extraction of the routed database read 373.7 ps and 399.3 ps. The sample clock agreed
+within 0.5 ps. The clock wire figures explain little of that. Read again on the same tree
+(the eleventh run's tree stage, func_a, slow corner), the new figures moved the mean
+latency of the register file and of the bus slave by less than 1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean latency (ps)
+     - Estimate, M5 and M6 wire
+     - Estimate, measured wire
+     - Routed, extracted
+   * - register file (``u_csr``)
+     - 306.9
+     - 307.0
+     - 321.8
+   * - bus slave (``u_axi_slave``)
+     - 343.3
+     - 342.6
+     - 318.0
+   * - ``core_clk`` behind ``aclk``
+     - -36.4
+     - -35.6
+     - +3.8
+
+The clock nets are short and driven hard, so their delay is mostly the buffers' own, and the
+remaining error lies in the buffers' loads and slews, not in the wire's figures. The
+``aclk`` aim (``ACLK_BALANCE_PS`` = -40 ps on the estimate) therefore stands, and the routed
+ECO still has the tree moves to make.
 
 Timing margins
 ~~~~~~~~~~~~~~

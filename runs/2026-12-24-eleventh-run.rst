@@ -82,8 +82,24 @@ Whole sign-off run (``signoff run signoff/mondulkiri_sbd.toml -j 8 --record``, f
 the bench prints. The tenth run's whole sign-off run, under the old goal that named
 ``bench_max_iteration_cycles``, a figure that no run made, also listed goals among the
 passed checks, so the goals check had not flagged it. The ECO's routing connected every
-memory pin this time (routing and LVS passed). The project's checks that ``make signoff``
-runs after the command had not finished when this record was written.
+memory pin this time (routing and LVS passed).
+
+The project's checks that ``make signoff`` runs after the command finished after this
+record was first written, and ``make signoff`` ended with exit status 0 (its log read in
+the next session). Every check of that revision passed on the final database: the unit
+tests, scan shift through all eight chains (6,100 flip-flops), the zone-switch test of that
+revision (zero delay, ``rate_applied`` forced), the floorplan check, the cell mix (12.6%
+SLVT of 63,855 cells), the clock report in every mode and corner, input padding (farthest
+buffer 19.9 um from its pin) and the trunk check, each also failing on its bad input::
+
+    PASS func_a slow core_clk insertion: 343.5 ps (limit 350) at u_wedge_log/u_log/u_macro/clk, 5675 sinks
+    PASS func_a slow aclk to core_clk: 35.2 ps worst pair (limit 40), aclk 312.8 to 320.9 ps at 95 bus slave sinks, core_clk 285.7 to 332.6 ps at 266 register file sinks
+    PASS scan_shift slow scan_clk insertion: 348.1 ps (limit 350) at u_wedge_log/u_log/u_macro/clk, 6148 sinks
+    PASS north-edge inputs: 54, padding buffers: 533, farthest 19.9 um from its pin (limit 25.0 um), 0 over
+    SCAN PASS
+
+The hand-off views, the abstract check and the switch test with delays belong to later
+revisions and were not part of that ``make signoff``.
 
 Clock trees on the estimate and on extraction
 ---------------------------------------------
@@ -272,9 +288,6 @@ the floorplan check would have to hold it.
 Not run or not done
 -------------------
 
-* The project's own checks on the clean run's final database (unit tests, scan shift, the
-  zone-switch test, cell mix, clock report, input padding, trunk check) had not finished
-  when this record was written.
 * The zone-switch test passed on this run's final database at SS, FF and zero delay, run
   outside ``make signoff``; with routed delays the sample tree narrows the steady low phase
   at the capture flip-flops to 476 ps (SS), under the 500 ps of the requirements.
