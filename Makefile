@@ -33,7 +33,7 @@ $(eval $(call input_hash,synth,$(VERILOG_FILES) flow/synth.tcl))
 $(eval $(call input_hash,floorplan,flow/floorplan.tcl flow/floorplan.py flow/scan.py flow/pdn.tcl $(CONSTRAINTS)))
 $(eval $(call input_hash,place,flow/place.tcl flow/sample_clock.py flow/scan.py flow/detail_place.tcl flow/report.tcl $(CONSTRAINTS)))
 $(eval $(call input_hash,cts,flow/cts.tcl flow/trunk.tcl flow/shift_hold.tcl $(CONSTRAINTS)))
-$(eval $(call input_hash,grt,flow/global_route.tcl flow/routed_rc.tcl flow/trunk.tcl $(CONSTRAINTS)))
+$(eval $(call input_hash,grt,flow/global_route.tcl flow/trunk.tcl $(CONSTRAINTS)))
 $(eval $(call input_hash,drt,flow/detail_route.tcl))
 $(eval $(call input_hash,eco,flow/extract.tcl flow/eco_measure.tcl flow/eco.tcl flow/trunk.tcl $(CONSTRAINTS)))
 $(eval $(call input_hash,final,flow/final.tcl))
@@ -102,7 +102,7 @@ endef
 $(FLOW_DIR)/4_report.txt: $(FLOW_DIR)/4_cts.odb flow/timing_report.tcl
 	$(call stage_report,4_cts)
 
-$(FLOW_DIR)/5_report.txt: $(FLOW_DIR)/5_1_grt.odb flow/timing_report.tcl flow/routed_rc.tcl
+$(FLOW_DIR)/5_report.txt: $(FLOW_DIR)/5_1_grt.odb flow/timing_report.tcl
 	$(call stage_report,5_1_grt)
 
 # CI fails on a constraint that matches nothing. Unconstrained endpoints are judged by the sign-off

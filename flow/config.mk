@@ -52,16 +52,15 @@ export SCAN_SKIP        := *reset_sync* u_switch/u_sync_* u_switch/enable_*
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 export PLACE_DENSITY     := 0.62
-# Clock wire on the placement estimate, from the extracted clock nets of the eleventh run, whose wire the global
-# router put on M2 to M4 (doc/plan.rst, Wire parasitics). The platform's figure is 51 ohm/um.
-export CLOCK_WIRE_RES    := 2.22E-02
-export CLOCK_WIRE_CAP    := 1.53E-01
+export CLOCK_WIRE_LAYER  := M5
 export PORT_BUFFER       := BUFx4_ASAP7_75t_R
 export TIE_SEPARATION    := 5
 
 # clock tree
-# every clock buffer is SLVT
+# Every clock buffer is SLVT, and clock wires are estimated on M5 and M6. The clock nets' extracted figures
+# (22.2 ohm/um, 0.153 fF/um) made the builder's tree longer (doc/plan.rst, Wire parasitics).
 export REPAIR_MODE       := func_a
+export CLOCK_TREE_LAYERS := M5 M6
 export MIN_CLOCK_LAYER   := M4
 export CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS       := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
@@ -115,11 +114,6 @@ export TNS_END_PERCENT   := 100
 
 # global routing
 export ROUTING_ADJUSTMENT := 0.25
-# Wire on the global routes (flow/routed_rc.tcl): per layer, resistance and capacitance per um as extracted on the
-# eleventh run's signal nets, and the routed length against the guides' (doc/plan.rst, Wire parasitics).
-export ROUTED_LAYER_RC := M2 2.97E-02 1.62E-01 M3 3.13E-02 1.55E-01 M4 1.80E-02 1.81E-01 \
-  M5 1.90E-02 1.35E-01 M6 1.19E-02 1.68E-01
-export GUIDE_LENGTH_FACTOR := 0.86
 
 # detailed routing
 export DETAIL_ROUTE_THREADS := 14

@@ -6,7 +6,7 @@ foreach lib $::env(SLOW_LIBS) {
 read_db $out/2_floorplan.odb
 read_sdc constraints/func_a.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -7,7 +7,7 @@ foreach lib $::env(SLOW_LIBS) {
 read_db $out/3_place.odb
 read_sdc constraints/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
 set report $out/3_report_$mode.rpt

@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+set_wire_rc -clock -layers $::env(CLOCK_TREE_LAYERS)
 
 # parasitics for the stage
 switch -glob $stage {
@@ -22,7 +22,6 @@ switch -glob $stage {
     estimate_parasitics -placement
   }
   5_* {
-    source flow/routed_rc.tcl
     estimate_parasitics -global_routing
   }
   default {

@@ -460,7 +460,7 @@ proc trunk_corrections {} {
     puts [format "%s: arrival %.1f ps estimated, %.1f ps on the trunk's own wire" $tap \
       [dict get $estimated $tap] $own]
   }
-  set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+  set_wire_rc -clock -layers $::env(CLOCK_TREE_LAYERS)
   estimate_parasitics -placement
   return $corrections
 }

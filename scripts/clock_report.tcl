@@ -54,7 +54,7 @@ if {$routed} {
   puts "parasitics: $unannotated unannotated drivers"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   estimate_parasitics -placement
 }
 sta::worst_slack_cmd max

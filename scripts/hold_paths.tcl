@@ -18,7 +18,7 @@ if {$::env(MODE) eq "scan_shift"} {
 }
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+set_wire_rc -clock -layers $::env(CLOCK_TREE_LAYERS)
 estimate_parasitics -placement
 
 report_checks -path_delay min -corner fast -slack_max $::env(HOLD_MARGIN_PS) -group_path_count 100000 \

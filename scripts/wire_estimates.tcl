@@ -8,7 +8,7 @@ read_db $::env(ESTIMATE_DB)
 
 # tree stage
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+set_wire_rc -clock -layers $::env(CLOCK_TREE_LAYERS)
 estimate_parasitics -placement -spef_file $::env(ESTIMATE_DIR)/placement.spef
 
 # global-route stage

@@ -87,7 +87,7 @@ if [ "${1:-}" = "--top" ]; then
         sdf=$out/raw.sdf
         libs=$(setting "${corner^^}_LIBS") && [ -n "$libs" ] || result "libraries of the $corner corner"
         (cd "$root" && SDF_DB=$source SDF_SPEF=$spef SDF_LIBS=$libs SDF_FILE=$sdf PLATFORM_DIR=$(setting PLATFORM_DIR) \
-          CLOCK_WIRE_RES=$(setting CLOCK_WIRE_RES) CLOCK_WIRE_CAP=$(setting CLOCK_WIRE_CAP) openroad -exit -no_init -no_splash -threads 1 \
+          CLOCK_WIRE_LAYER=$(setting CLOCK_WIRE_LAYER) openroad -exit -no_init -no_splash -threads 1 \
           "$here/write_sdf.tcl") > "$out/sdf.log" 2>&1 || { tail -5 "$out/sdf.log"; result "SDF from $source"; }
         grep "^parasitics" "$out/sdf.log"
       fi

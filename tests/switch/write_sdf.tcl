@@ -39,7 +39,7 @@ if {[info exists ::env(SDF_SPEF)] && $::env(SDF_SPEF) ne ""} {
   set source "extracted"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   estimate_parasitics -placement
   set source "placement estimate"
 }
