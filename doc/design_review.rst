@@ -274,10 +274,10 @@ Faults found in the layout
        M4, since the global router does not apply the clock layer range to the tree's
        nets: insertion read 421.5 ps estimated and 373.7 ps extracted (eleventh run).
      - moderate
-     - The measured clock wire figures (plan, Wire parasitics) are used from the twelfth
-       run on. On the same tree they move the mean latencies by less than 1 ps, so the
-       rest of the difference lies in the buffers' loads and slews and stays with the
-       routed ECO's tree moves.
+     - Open. The extracted clock wire figures (plan, Wire parasitics) move the mean
+       latencies of one tree by less than 1 ps, and given to the tree builder they made a
+       longer tree (latest sink 435.4 against 397.0 ps, setup +6.3 against +23.3 ps), so
+       the flow keeps the M5 and M6 figures and the routed ECO's tree moves.
      - ``make wire-compare``, insertion items of the clock report
    * - L13
      - The tree stage and the shift stage put 10,669 hold buffers in, most of them for a

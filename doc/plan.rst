@@ -1023,19 +1023,13 @@ which raises its RC product by 25%. The global-route estimate reads 24% more cap
 and resistance than extraction on signal nets. The per-layer figures account for 6% of it
 (weighted by the routed wire, the extracted M2 and M5 lie lowest against the kit), and
 guides longer than the routed wire for the rest, so the extracted per-layer figures and a
-length factor of 0.86 on the guides close the gap.
-
-The flow uses both corrections from the twelfth run on. Every stage that estimates clock
-wire on placement takes 22.2 ohm/um and 0.153 fF/um (``CLOCK_WIRE_RES`` and
-``CLOCK_WIRE_CAP``), and the global-route stage, its repair and its timing report take the
-extracted per-layer figures times 0.86 (``ROUTED_LAYER_RC``, ``GUIDE_LENGTH_FACTOR``,
-``flow/routed_rc.tcl``). The trunk keeps its own wire figures.
+length factor of 0.86 on the guides would close the gap.
 
 On the eleventh run's tree stage the placement view read ``core_clk`` insertion at 421.5 ps
 and scan_clk at 448.4 ps (slow corner, clock wire on M5 in the clock report), where
 extraction of the routed database read 373.7 ps and 399.3 ps. The sample clock agreed
 within 0.5 ps. The clock wire figures explain little of that. Read again on the same tree
-(the eleventh run's tree stage, func_a, slow corner), the new figures moved the mean
+(the eleventh run's tree stage, func_a, slow corner), the extracted figures moved the mean
 latency of the register file and of the bus slave by less than 1 ps:
 
 .. list-table::
@@ -1043,7 +1037,7 @@ latency of the register file and of the bus slave by less than 1 ps:
 
    * - Mean latency (ps)
      - Estimate, M5 and M6 wire
-     - Estimate, measured wire
+     - Estimate, extracted wire figures
      - Routed, extracted
    * - register file (``u_csr``)
      - 306.9
@@ -1058,10 +1052,33 @@ latency of the register file and of the bus slave by less than 1 ps:
      - -35.6
      - +3.8
 
+The tree builder, though, plans its buffering with the wire figures it is given. Built on
+one placement (the twelfth run's), with everything else equal, the two settings gave after
+the tree stage's repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, func_a, on its own estimate
+     - M5 and M6 wire (15.6 ohm/um, 0.174 fF/um)
+     - Extracted wire (22.2 ohm/um, 0.153 fF/um)
+   * - latest ``core_clk`` sink (ps)
+     - 397.0
+     - 435.4
+   * - setup slack (ps)
+     - +23.3
+     - +6.3
+   * - hold buffers
+     - 5,980
+     - 6,596
+
 The clock nets are short and driven hard, so their delay is mostly the buffers' own, and the
-remaining error lies in the buffers' loads and slews, not in the wire's figures. The
-``aclk`` aim (``ACLK_BALANCE_PS`` = -40 ps on the estimate) therefore stands, and the routed
-ECO still has the tree moves to make.
+remaining error lies in the buffers' loads and slews, not in the wire's figures. The flow
+therefore keeps the M5 and M6 figures for the tree, the ``aclk`` aim (``ACLK_BALANCE_PS`` =
+-40 ps on the estimate) stands, and the routed ECO still makes the tree moves. The
+per-layer figures for the global-route stage were not tried in a run of their own. They
+would take out the pessimism of about 24% on wire that the global-route repair now works
+against, and with it some of the setup margin that the routed ECO's tree moves spend.
 
 Timing margins
 ~~~~~~~~~~~~~~
