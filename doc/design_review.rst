@@ -276,7 +276,7 @@ Faults found in the layout
      - moderate
      - Open. The extracted clock wire figures (plan, Wire parasitics) move the mean
        latencies of one tree by less than 1 ps, and given to the tree builder they made a
-       longer tree (latest sink 435.4 against 397.0 ps, setup +6.3 against +23.3 ps), so
+       longer tree (latest sink 435.4 against 389.8 ps, setup +6.3 against +16.0 ps), so
        the flow keeps the M5 and M6 figures and the routed ECO's tree moves.
      - ``make wire-compare``, insertion items of the clock report
    * - L13

@@ -1053,8 +1053,8 @@ latency of the register file and of the bus slave by less than 1 ps:
      - +3.8
 
 The tree builder, though, plans its buffering with the wire figures it is given. Built on
-one placement (the twelfth run's), with everything else equal, the two settings gave after
-the tree stage's repair:
+one placement (the twelfth run's) at the flow's 14 threads, with everything else equal, the
+two settings gave after the tree stage's repair:
 
 .. list-table::
    :header-rows: 1
@@ -1063,14 +1063,19 @@ the tree stage's repair:
      - M5 and M6 wire (15.6 ohm/um, 0.174 fF/um)
      - Extracted wire (22.2 ohm/um, 0.153 fF/um)
    * - latest ``core_clk`` sink (ps)
-     - 397.0
+     - 389.8
      - 435.4
    * - setup slack (ps)
-     - +23.3
+     - +16.0
      - +6.3
    * - hold buffers
-     - 5,980
+     - 6,291
      - 6,596
+
+The same stage at 4 threads on the same placement gave 397.0 ps, +23.3 ps and 5,980
+buffers with the M5 and M6 figures, so the tree builder's result also depends on the thread
+count by about as much as it does on the wire figures. The tree with the extracted figures
+was worse than both.
 
 The clock nets are short and driven hard, so their delay is mostly the buffers' own, and the
 remaining error lies in the buffers' loads and slews, not in the wire's figures. The flow
