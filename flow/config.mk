@@ -140,8 +140,9 @@ export ECO_TREE_SETUP_PS := 5
 export ECO_TREE_HOLD_PS := 5
 # slew and capacitance repaired this many percent inside their limits on the extracted view
 export ECO_SLEW_MARGIN := 5
-# nets routed again after the ECO: all, or changed (those whose connections or cells changed)
-export ECO_REROUTE := changed
+# Nets routed again after the ECO: all, or changed (those whose connections or cells changed). In the twelfth
+# run changed left 916 violations after two passes and then stopped on a pin without an access point.
+export ECO_REROUTE := all
 
 # fill and stream
 export FILL_CELLS      := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

@@ -6,8 +6,8 @@
 # under ECO_HOLD_MARGIN_PS. Only the new and resized cells are placed. In a new session the router routed
 # every net again over the wires in place (670,770 violations at 30% of its first pass on the fifth run's
 # database). Inside the session that holds the global router's state it keeps them: -end_incremental takes
-# out the wires of the nets that the ECO changed, and the first pass stayed at 0 violations, though it still
-# visits every tile. With ECO_REROUTE = all, every signal net's wires are taken out and the block is routed
+# out the wires of the nets that the ECO changed, but in the twelfth run the first pass over the kept wires
+# left 1,559 violations at the pace of a whole route, and the third stopped on DRT-1231. With ECO_REROUTE = all, every signal net's wires are taken out and the block is routed
 # again along its global routes, which are kept; with changed, only the nets whose connections differ from
 # the routed database lose theirs. With nothing to repair the routed database passes unchanged.
 set out $::env(FLOW_DIR)
@@ -275,20 +275,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: wires of $cleared nets taken out ($::env(ECO_REROUTE))"
 set_thread_count $::env(DETAIL_ROUTE_THREADS)
-
-# The router can stop on a pin without an access point (DRT-1231) in nets that the ECO left alone. The
-# routing is then taken out of every signal net and done again.
-if {[catch {detailed_route -output_drc $out/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
-  puts "ECO: detailed routing stopped ($message); every signal net routed again"
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  puts "ECO: wires of $cleared more nets taken out"
-  detailed_route -output_drc $out/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-}
+detailed_route -output_drc $out/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $out/5_3_antennas.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"
