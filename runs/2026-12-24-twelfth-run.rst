@@ -66,8 +66,9 @@ Flow
      - 4,250
      - 18,484 violations after the first pass, 0 after the sixth
    * - routed ECO
-     - ECO_TIME (after 29 of extraction and 133 of measurement)
-     - one tree move, one aclk step, 500 cells of which 496 hold buffers; see below
+     - 6,124 (after 29 of extraction and 133 of measurement)
+     - one tree move, one aclk step, 500 cells of which 496 hold buffers; 916 router
+       violations left, see below
 
 Hold buffers came to 6,291 in the tree stage, 1,386 in shift, 407 at global route and 496
 in the ECO, beside 554 padding buffers, 8,580 in all against 11,462 in the eleventh run.
@@ -102,15 +103,23 @@ nets' wires:
      - stopped after 2
      - ``[ERROR DRT-1231] Pin u_correlator2\/n_i\[14\]$_DFF_P_/SE does not have access point``
    * - every net again (the fallback)
-     - FULL_TIME
-     - FULL_RESULT
+     - 63 (six passes, then 58 passes of no time)
+     - 916
 
 So the installed OpenROAD does route only the changed nets in the session that holds the
 global router's state, but not to a clean result here. The kept wires left the 500 new
 cells' nets 1,559 violations to work through, each pass still visited every tile at the
 pace of a whole route, and in the third pass the router lost the access point of a scan
 enable pin on a net the ECO had not touched. The stage then took every signal net's wire
-out and routed again, as it is written to.
+out and routed again in the same session, as it was written to. That routing ended with the
+same 916 violations that the second pass had left (872 metal spacing, 32 shorts; 643 on
+M2 and 251 on M1, most of them between clock nets and VDD), and its last 58 passes took no
+time, so the router no longer worked on them. The eleventh run's ECO, which took every wire
+out before its only routing, ended at 0. ``make`` went on to the final database with them.
+
+The flow after this run (``3436c81``) routes every net again by default and has no
+fallback; ``ECO_REROUTE = changed`` stays a setting that this run showed not to give a clean
+route.
 
 Chains along the leaf buffers
 -----------------------------

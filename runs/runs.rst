@@ -150,7 +150,7 @@ Runs
      - 8,234 um2 of cells
    * - clean ``make signoff`` of the tenth run's flow, 8 threads throughout (eleventh run)
      - ``f66fbf8``
-     - GDS, whole signoff, SIGNOFF PASS; own checks not finished when recorded
+     - GDS, whole signoff, SIGNOFF PASS; every own check of that revision passed
      - +9.7 (signoff)
      - 0 (signoff)
      - +10.3 (signoff)

@@ -13,34 +13,41 @@ block is one flat ASAP7 level, `mondulkiri_sbd`, with a 1.125 GHz core clock at 
 
 ## Status
 
-The clean run, the eleventh (`make signoff` on a fresh clone of `f66fbf8` with an empty
-build folder and 8 threads in every stage; `runs/2026-12-24-eleventh-run.rst`), passed the
-whole sign-off run in func_a, func_b and scan_shift at the slow and fast corners:
-**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable). Its figures equal the tenth run's to the last digit (`runs/signoff.csv`), and
-`runs/final.png` is its final database. The project's own checks that `make signoff` runs
-after the command (unit tests and layout checks) had not finished when this revision was
-written, so **the block is not yet signed off by the repository's own bar**; on the tenth
-run's database, the same layout, every one of them passed. The flow of `f66fbf8` differs
-from this revision's in the ECO stage's script only, which writes the routed nets'
-connections and, with the default `ECO_REROUTE = all`, routes as before.
+The signed-off layout is the eleventh run's (`make signoff` on a fresh clone of `f66fbf8`
+with an empty build folder and 8 threads in every stage; `runs/2026-12-24-eleventh-run.rst`).
+It passed the whole sign-off run in func_a, func_b and scan_shift at the slow and fast
+corners, **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+record not applicable), and `make signoff` ended with exit status 0, so every own check of
+that revision passed on its final database too. `runs/signoff.csv` and `runs/final.png`
+are its. The later revisions add the hand-off views, the abstract check and the zone-switch
+test with delays to `make signoff`; those passed on the eleventh run's final database, run
+on their own (below).
+
+The twelfth run (`runs/2026-12-24-twelfth-run.rst`) is `make signoff` on a fresh clone of
+`90e8e91`, with the memories' pin columns on M5 tracks, the shift stage's hold margin at
+12 ps and a routed ECO that kept the untouched nets' wires. Its routing reached 0 violations,
+but the ECO's routing of only the changed nets left 916 and then stopped on a pin without
+an access point, so its final database is not clean and it is not signed off. The flow
+after it (`3436c81`) routes every net again in the ECO, as the eleventh run did.
 
 Open, each with its record:
 
-- the project's own checks on the clean run's final database (above);
-- the plan's implementation margins (doc/plan.rst, Implementation margins) are not met:
-  setup +9.7 ps against 15, `core_clk` insertion 343.5 ps and scan_clk 348.1 ps against
-  340, `aclk` against `core_clk` 35.2 ps against 30 (tenth run, slow corner);
-- the tree stage estimates clock wire on M5 and M6 while 80% of it is routed on M2 to M4
-  (review row L12); corrected wire figures are derived in the plan and not yet in the flow;
-- 10,669 hold buffers in the tree and shift stages, accounted for by cause (review row
-  L13), with no structural fix in the flow yet;
-- the routed ECO routes the whole block again; keeping the untouched nets' wires is
-  implemented behind `ECO_REROUTE` and not yet shown by a whole run;
+- a clean `make signoff` of the present flow, with every own check, the switch test with
+  delays and the views on its final database;
+- the plan's implementation margins (doc/plan.rst, Implementation margins) are not met by
+  the eleventh run: setup +9.7 ps against 15, `core_clk` insertion 343.5 ps and scan_clk
+  348.1 ps against 340, `aclk` against `core_clk` 35.2 ps against 30 (slow corner);
+- the tree stage reads `core_clk` insertion about 48 ps longer than extraction; the
+  extracted clock wire figures were tried in the tree builder and made a longer tree, so
+  the difference is not the wire's (review row L12);
+- hold buffers: 8,580 in the twelfth run against 11,462 in the eleventh, after the shift
+  margin change; a tree with less leaf spread and chains stitched along the leaf buffers
+  (measured, 953 cells fewer, not in the flow) remain (review row L13);
 - the sample clock's steady low phase at the capture flip-flops with routed delays (476 ps at
-  SS), under the 500 ps of the requirements even without a switch;
-- the memory pin that two ECO routings left open (review row L11), whose fix is not in the
-  flow.
+  SS), under the 500 ps of the requirements even without a switch (doc/plan.rst, Sample
+  clock switch);
+- the memory pin that two ECO routings left open (review row L11): every pin column is now
+  on an M5 track, which no whole sign-off run has judged yet.
 
 ## Targets against results
 
@@ -91,14 +98,20 @@ the same command.
 
     make signoff
 
-This rebuilds the flow from synthesis to GDS, builds the hand-off views, runs `signoff run
-signoff/mondulkiri_sbd.toml --record`, and then the project's own checks on the final
+This rebuilds the flow from synthesis to GDS, builds the hand-off views, and runs `signoff run
+signoff/mondulkiri_sbd.toml --record` beside the project's own checks on the final
 database: the scan shift simulation through all eight chains, the zone-switch test on the
 routed netlist, the abstract check, the cell mix, the clock report, the hold padding of the north-edge inputs,
 the core_clk trunk and the four-state reset check. The flow's stage `5_3_eco` repairs the
 clock trees, slew and shift-mode hold on the routed database's extracted parasitics and
-routes again. Only SIGNOFF PASS from the command counts as signed off. On this machine the
-whole target took more than five hours in the eleventh run.
+routes again. Only SIGNOFF PASS from the command counts as signed off. Every stage runs at
+14 threads (`FLOW_THREADS`), pinned because results repeat only at one thread count. The
+twelfth run took 3 h 51 min from synthesis to GDS on this machine, 71 min of it in detailed
+routing and 102 min in the ECO's two routings.
+
+After a new final database the committed abstracts under `views/` differ from the rebuilt
+ones, so the command's rebuilt check fails until they are copied from `build/handoff/` and
+committed.
 
 `make wire-compare` sets the tree and global-route stages' estimates against sign-off's
 extraction net by net, and `scripts/hold_causes.py` accounts for hold buffers by cause
