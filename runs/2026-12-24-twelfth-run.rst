@@ -158,3 +158,91 @@ estimate. It first takes out the func_a hold buffers that sat only on the old ch
 One link in three on a shared leaf net still needed a buffer at 12 ps, so the step saves
 953 cells (1.6%). The chains shifted in ``tests/scan/run.sh`` on its result. It was not
 routed, and it is not in this run.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/mondulkiri_sbd.toml -j 14 --record``, from ``make signoff``, on the
+final database with the 916 router markers in it::
+
+    PASS  routing      5 of 5 items passed, 972 s
+    PASS  lvs          7 of 7 items passed, 567 s
+    PASS  slack        84 of 84 items passed, 523 s
+    PASS  drc          3 of 3 items passed, 1232 s
+    FAIL  rebuilt      0 of 6 items passed, 1 s
+            fail views/mondulkiri_sbd_func_a_fast.lib: 814 entries differ from build/handoff/mondulkiri_sbd_func_a_fast.lib: mondulkiri_sbd/aclk/capacitance (18.8417 against 13.5051), ...
+    figures: ... cell_area_um2=8039.3 wire_length_um=3.647e+05 power_mw=129.29 period_ns=0.8889 setup_slack_ns=0.029106 hold_slack_ns=0.000671 ...
+    SIGNOFF FAIL mondulkiri_sbd (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+Every check but one passed, routing and the DRC deck among them, so the router's 916
+markers after the ECO were not found as faults by the command's checks; what they are was
+not read further. The one failure is the committed abstracts, which are the eleventh run's
+and differ from this run's, as they must after any new final database. They were not
+replaced, because this run's final database does not pass the project's own checks (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Eleventh run
+     - Twelfth run
+   * - setup slack (worst mode and corner)
+     - +9.7 ps
+     - +29.1 ps
+   * - hold slack (worst mode, fast corner)
+     - +10.3 ps
+     - +0.7 ps, scan_shift, ``scan_in[7]`` to ``u_capture0/field_beats[6]`` SI
+   * - func hold (fast)
+     - +10.3 ps
+     - +8.5 ps
+   * - cell area
+     - 8,233.7 um2
+     - 8,039.3 um2
+   * - wire
+     - 370,247 um
+     - 364,700 um
+   * - power
+     - 129.4 mW
+     - 129.3 mW
+
+Setup gained 19 ps, since the ECO found +32.3 ps on extraction and made one tree move
+instead of five. Hold in shift fell to +0.7 ps at the input port path that the ECO's 12 ps
+margin was set for (flow/config.mk), so the margin no longer covers it once the shift stage
+also works at 12 ps; the plan's 8 ps hold margin is not met.
+
+Own checks
+----------
+
+The clock report failed on two items; the other items passed:
+
+.. code-block:: text
+
+    PASS func_a slow core_clk insertion: 344.6 ps (limit 350) at u_capture1/u_buffer1/u_macro/rclk, 5675 sinks
+    PASS func_a slow aclk to core_clk: 29.0 ps worst pair (limit 40), aclk 309.4 to 318.6 ps at 95 bus slave sinks, core_clk 307.1 to 338.4 ps at 266 register file sinks
+    FAIL func_a fast aclk to core_clk: 44.2 ps worst pair (limit 40), aclk 204.3 to 210.1 ps at 95 bus slave sinks, core_clk 215.0 to 248.5 ps at 266 register file sinks
+    FAIL scan_shift slow scan_clk insertion: 350.2 ps (limit 350) at u_capture2/smp_q[2]$_DFF_P_/CLK, 6148 sinks
+
+The ECO set the ``aclk`` delay at the slow corner only, where the two groups' middles lay
+30.3 ps apart and one step brought the worst pair to 29.0 ps. At the fast corner the
+register file's ``core_clk`` sinks spread over 33.5 ps and lie after the whole ``aclk``
+group. In shift the sample tree, delayed by its scan-input buffers to the mean of all
+``scan_clk`` registers, carries the latest sink 0.2 ps over the limit. Both are the
+balance steps' aims, which look at one corner and at means, not at the limits.
+
+Scan shift passed through all eight chains (6,100 flip-flops), input padding passed (554
+buffers, farthest 20.1 um from its pin), the trunk check passed, and the cell mix passed at
+13.1% SLVT of 61,246 standard cells (eleventh run: 63,855). The unit tests, the clock-switch
+bench and the four-state reset check passed.
+
+Not run or not done
+-------------------
+
+* The zone-switch test on this run's final database (slow and fast corner, then zero delay
+  and the bad inputs) and the abstract check were still running when this record was
+  written; their results are not recorded here.
+* What the router's 916 markers after the ECO are, when the command's routing and DRC
+  checks pass, was not read.
+* The abstracts under ``views/`` stay the eleventh run's, so the rebuilt check fails on this
+  run, and ``runs/signoff.csv`` and ``runs/final.png`` stay the eleventh run's.
+* The routed ECO's changed-nets routing was not tried in a fresh session, and no run of
+  the flow after this one (``3436c81``, every net routed again) was made.

@@ -157,6 +157,15 @@ Runs
      - 0
      - 0
      - 8,234 um2 of cells
+   * - memory pins on M5 tracks, shift margin 12 ps, ECO on changed nets, 14 threads (twelfth run)
+     - ``90e8e91``
+     - GDS, whole signoff, SIGNOFF FAIL on rebuilt only; clock report failed (aclk 44.2 ps fast, scan_clk 350.2 ps)
+     - +29.1 (signoff)
+     - 0 (signoff)
+     - +0.7 (signoff)
+     - 0
+     - 916 after the ECO (router markers; routing and DRC checks passed)
+     - 8,039 um2 of cells
 
 WNS and TNS are core_clk setup at the slow corner in func_a (func_b is equal). The
 placement rows use ideal clocks and estimated parasitics. The rows marked signoff are the
