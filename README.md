@@ -25,10 +25,15 @@ on their own (below).
 
 The twelfth run (`runs/2026-12-24-twelfth-run.rst`) is `make signoff` on a fresh clone of
 `90e8e91`, with the memories' pin columns on M5 tracks, the shift stage's hold margin at
-12 ps and a routed ECO that kept the untouched nets' wires. Its routing reached 0 violations,
-but the ECO's routing of only the changed nets left 916 and then stopped on a pin without
-an access point, so its final database is not clean and it is not signed off. The flow
-after it (`3436c81`) routes every net again in the ECO, as the eleventh run did.
+12 ps and a routed ECO that kept the untouched nets' wires. The ECO's routing of only the
+changed nets left 916 router markers and stopped on a pin without an access point. On its
+final database the whole sign-off run passed 28 checks, routing and DRC among them, and
+failed the rebuilt check only, because the committed abstracts are the eleventh run's
+(SIGNOFF FAIL; setup +29.1 ps, hold +0.7 ps in shift). The clock report failed on `aclk`
+against `core_clk` at the fast corner (44.2 ps, limit 40) and on scan_clk insertion
+(350.2 ps, limit 350), so that database is not signed off and its abstracts were not
+committed. The flow after it (`3436c81`) routes every net again in the ECO, as the
+eleventh run did.
 
 Open, each with its record:
 
