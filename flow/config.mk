@@ -125,7 +125,12 @@ export DETAIL_ROUTE_THREADS := 14
 export ECO_MODE           := scan_shift
 # the mission mode in which aclk is read against core_clk before the shift-mode session
 export ECO_FUNC_MODE      := func_a
-export ECO_HOLD_MARGIN_PS := 12
+# At 12 ps the twelfth run's register paths read 6.0 ps or more at sign-off (u_capture2/ack_toggle), under the
+# plan's hold margin of 8 ps; 14 ps covers that spread.
+export ECO_HOLD_MARGIN_PS := 14
+# tester inputs in shift are repaired as if they arrived this much earlier (flow/eco.tcl): sign-off read
+# scan_in[7] 11.3 ps under this view in the twelfth run, against the plan's hold margin of 8 ps
+export ECO_INPUT_HOLD_MARGIN_PS := 10
 # one BUFx4 delay buffer on a test mux's scan input, routed (fifth run: 21.7 to 23.3 ps)
 export ECO_BALANCE_STEP_PS := 22
 # core_clk tree buffers resized on the extracted view (flow/eco_measure.tcl): at most this many moves, each

@@ -1,6 +1,6 @@
 # Routed ECO on the extracted parasitics of the routed database, from the database that flow/eco_measure.tcl
 # wrote with the core_clk tree's latest path made faster. First aclk is brought to core_clk by the delay
-# buffers after its test mux, from the gap that flow/eco_measure.tcl read in a mission mode. Then, in one mode
+# buffers after its test mux, from the ranges that flow/eco_measure.tcl read in a mission mode at both corners. Then, in one mode
 # (ECO_MODE), in shift, the aclk and sample trees are brought to the mean latency of all scan_clk registers by
 # the delay buffers on their test muxes' scan inputs, slew is repaired, and hold is repaired where it lies
 # under ECO_HOLD_MARGIN_PS. Only the new and resized cells are placed. In a new session the router routed
@@ -91,23 +91,51 @@ proc remove_delay_buffer {net prefix} {
 }
 
 # aclk against core_clk in the mission modes
-# The tree stage balanced aclk on the placement estimate (flow/cts.tcl). Here the middle of the bus slave's
-# arrivals is brought to that of the register file's, whole delay steps of ECO_BALANCE_STEP_PS after the
-# aclk test mux, added or taken out of the chain that the tree stage built. These buffers act in every mode,
-# so they come before the shift-mode balance below. A step is taken only where it brings the middles closer
-# by more than 2 ps: a step's routed delay varies (21.7 to 23.3 ps in the fifth run), and the ninth run's gap
-# of -11.0 ps, rounded to one step out, came out 15.3 ps the other way (aclk against core_clk 43.2 ps worst
-# pair, over the limit of 40) where no step would have left about 7 ps.
+# The tree stage balanced aclk on the placement estimate (flow/cts.tcl). Here whole delay steps are added after
+# the aclk test mux, or taken out of the chain that the tree stage built, so that the worst pair of bus slave
+# and register file arrivals (the clock report's figure) is least at the worse of the two corners, from the
+# ranges and the step delays that flow/eco_measure.tcl read at each corner. These buffers act in every mode, so
+# they come before the shift-mode balance below. A step is taken only where it lowers that figure by more than
+# 2 ps: a step's routed delay varies (21.7 to 23.3 ps in the fifth run). In the twelfth run a step decided on
+# the slow corner's middles left 44.2 ps at the fast corner, over the limit of 40.
 set file [open $out/5_3_eco_aclk.txt]
-set aclk_gap [string trim [read $file]]
-close $file
-set step_ps [expr {double($::env(ECO_BALANCE_STEP_PS))}]
-set steps [expr {int($aclk_gap / $step_ps)}]
-set rest [expr {$aclk_gap - $steps * $step_ps}]
-if {abs($rest) - abs(abs($rest) - $step_ps) > 2.0} {
-  incr steps [expr {$rest > 0 ? 1 : -1}]
+set aclk_ranges {}
+foreach line [split [string trim [read $file]] \n] {
+  if {![regexp {^(slow|fast) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)$} $line -> corner \
+        core_low core_high bus_low bus_high step]} {
+    error "unreadable line in 5_3_eco_aclk.txt: $line"
+  }
+  dict set aclk_ranges $corner [list $core_low $core_high $bus_low $bus_high $step]
 }
-puts [format "ECO: core_clk %.1f ps behind aclk at the registers that talk across: %d delay steps" $aclk_gap $steps]
+close $file
+if {[lsort [dict keys $aclk_ranges]] ne {fast slow}} {
+  error "5_3_eco_aclk.txt holds [dict keys $aclk_ranges], not the slow and fast corners"
+}
+proc aclk_worst_pair {ranges steps} {
+  set worst 0.0
+  dict for {corner range} $ranges {
+    lassign $range core_low core_high bus_low bus_high step
+    set shift [expr {$steps * $step}]
+    set worst [expr {max($worst, $bus_high + $shift - $core_low, $core_high - $bus_low - $shift)}]
+  }
+  return $worst
+}
+set unchanged [aclk_worst_pair $aclk_ranges 0]
+set steps 0
+set best $unchanged
+for {set try -4} {$try <= 4} {incr try} {
+  set worst [aclk_worst_pair $aclk_ranges $try]
+  puts [format "ECO: %+d aclk delay steps: worst pair %.1f ps over both corners" $try $worst]
+  if {$worst < $best || ($worst == $best && abs($try) < abs($steps))} {
+    set best $worst
+    set steps $try
+  }
+}
+if {$best > $unchanged - 2.0} {
+  set steps 0
+  set best $unchanged
+}
+puts [format "ECO: %d aclk delay steps, worst pair %.1f ps predicted over both corners" $steps $best]
 set aclk_mux_y [[$block findInst {u_aclk_test_mux\/u_mux}] findITerm Y]
 set aclk_xy [lmap value [lrange [$aclk_mux_y getAvgXY] 1 2] {expr {$value / double([$block getDbUnitsPerMicron])}}]
 for {set i 0} {$i < abs($steps)} {incr i} {
@@ -187,6 +215,59 @@ if {$::env(ECO_MODE) eq "scan_shift"} {
         break
       }
     }
+    # insertion: the latest scan_clk sink below the mux is brought within ECO_TREE_TARGET_PS by taking delay
+    # buffers out, while the tree stays within ECO_TREE_SKEW_PS of the other registers' latest arrival. In the
+    # twelfth run the sample tree's latest sink (u_capture2/smp_q[2]) read 350.2 ps at sign-off's slow corner,
+    # over the limit of 350, with the tree 7.3 ps behind the mean, inside half a step.
+    set below {}
+    foreach leaf [trunk_leaves [[sta::sta_to_db_pin [get_pins $mux/u_mux/Y]] getNet]] {
+      dict set below $leaf 1
+    }
+    for {set i 0} {$i < 4} {incr i} {
+      sta::worst_slack_cmd max
+      set tree_low ""
+      set tree_high ""
+      set other_high ""
+      foreach clock_pin [all_registers -clock_pins] {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max]
+        if {$path eq "NULL"} continue
+        set ps [expr {[$path arrival] * 1e12}]
+        if {[dict exists $below [sta::sta_to_db_pin $clock_pin]]} {
+          if {$tree_low eq "" || $ps < $tree_low} {
+            set tree_low $ps
+          }
+          if {$tree_high eq "" || $ps > $tree_high} {
+            set tree_high $ps
+          }
+        } elseif {$other_high eq "" || $ps > $other_high} {
+          set other_high $ps
+        }
+      }
+      if {$tree_high eq "" || $other_high eq ""} {
+        error "ECO: no scan_clk registers found below $mux or outside it"
+      }
+      puts [format "ECO: %s registers %.1f to %.1f ps in shift, the others' latest %.1f ps" \
+        $tree $tree_low $tree_high $other_high]
+      if {$tree_high <= $::env(ECO_TREE_TARGET_PS)} break
+      if {$other_high - ($tree_low - $::env(ECO_BALANCE_STEP_PS)) > $::env(ECO_TREE_SKEW_PS)} {
+        puts "ECO: a $tree delay step out would spread scan_clk beyond $::env(ECO_TREE_SKEW_PS) ps; kept"
+        break
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match ${prefix}_* [$driver getName]]} {
+        puts "ECO: no $tree delay buffer left to take out for insertion"
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      $iterm connect $input
+      incr changed
+      puts "ECO: one $tree delay step taken out for insertion"
+    }
   }
 }
 
@@ -225,6 +306,24 @@ if {!$changed && $hold_ps >= $::env(ECO_HOLD_MARGIN_PS)} {
   exit
 }
 
+# Input ports in shift: the tester's inputs arrive at the mean scan_clk latency (constraints/scan_shift.sdc),
+# and after the whole block is routed again sign-off read these paths furthest from this view: in the twelfth
+# run scan_in[7] to u_capture0/field_beats[6]/SI came out at +0.7 ps against 12 ps here, and three bus
+# address inputs at 4.4 to 6.0 ps, where no register path read under 6.0 ps. The reference register that the
+# constraints chose was read before the tree edits above. Their hold is repaired here also against inputs
+# arriving ECO_INPUT_HOLD_MARGIN_PS early at the register that sign-off's helper chooses on the edited tree;
+# the constraint written out is unchanged.
+if {$::env(ECO_MODE) eq "scan_shift"} {
+  if {![info exists ::inputs]} {
+    error "the scan_shift constraints left no tester input list (inputs) to take the input margin"
+  }
+  # the reference register is chosen again on the edited tree, as sign-off chooses it on the final database
+  sta::worst_slack_cmd max
+  set reference [at_mean_arrival scan_clk]
+  set_input_delay {*}$reference -min -add_delay [expr {-double($::env(ECO_INPUT_HOLD_MARGIN_PS))}] $::inputs
+  puts "ECO: [llength $::inputs] tester inputs timed for hold $::env(ECO_INPUT_HOLD_MARGIN_PS) ps early against\
+    [get_full_name [lindex $reference end]]"
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
 report_worst_slack -min
 report_worst_slack -max

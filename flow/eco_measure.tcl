@@ -1,8 +1,8 @@
 # Routed ECO, first step, in a mission mode (ECO_FUNC_MODE) on the routed database's extracted parasitics.
 # First the core_clk tree's latest arrival is brought down by resizing buffers on its path (below). Then the
-# gap between the middles of the register file's core_clk arrivals (u_csr) and the bus slave's aclk arrivals
-# (u_axi_slave), late arrivals at the slow corner, goes to 5_3_eco_aclk.txt for the shift-mode session of
-# flow/eco.tcl, which sets the aclk delay buffers by it. The resized database goes to 5_3_eco_tree.odb and the
+# ranges of the register file's core_clk arrivals (u_csr) and the bus slave's aclk arrivals (u_axi_slave),
+# late arrivals at each corner, go to 5_3_eco_aclk.txt for the shift-mode session of flow/eco.tcl, which sets
+# the aclk delay buffers by them. The resized database goes to 5_3_eco_tree.odb and the
 # resized cells' names to 5_3_eco_resized.txt, for flow/eco.tcl to place and route.
 set out $::env(FLOW_DIR)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -294,32 +294,87 @@ set file [open $out/5_3_eco_resized.txt w]
 puts $file [join [concat $resized $removed] \n]
 close $file
 
-proc arrival_range {pattern} {
-  set low ""
-  set high ""
+# late clock arrival of every register clock pin whose name matches pattern, at one corner, in ps
+proc corner_arrivals {pattern corner} {
+  set found {}
   foreach pin [all_registers -clock_pins] {
-    if {![string match $pattern [get_full_name $pin]]} continue
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} continue
+    set name [get_full_name $pin]
+    if {![string match $pattern $name]} continue
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \S+ \(clock prop\)} [$path tag] -> tag_corner]} continue
+      if {$tag_corner ne $corner} continue
+      set ps [expr {[$path arrival] * 1e12}]
+      if {![dict exists $found $name] || $ps > [dict get $found $name]} {
+        dict set found $name $ps
+      }
+    }
+    $paths finish
+  }
+  if {![dict size $found]} {
+    error "no clocked register matches $pattern at the $corner corner"
+  }
+  return $found
+}
+# late rising arrival at one pin at one corner, in ps
+proc pin_arrival {name corner} {
+  set arrival ""
+  set paths [[lindex [[get_pins $name] vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) } [$path tag] -> tag_corner] || $tag_corner ne $corner} continue
     set ps [expr {[$path arrival] * 1e12}]
-    if {$low eq "" || $ps < $low} {
-      set low $ps
-    }
-    if {$high eq "" || $ps > $high} {
-      set high $ps
+    if {$arrival eq "" || $ps > $arrival} {
+      set arrival $ps
     }
   }
-  if {$low eq ""} {
-    error "no clocked register matches $pattern"
+  $paths finish
+  if {$arrival eq ""} {
+    error "no arrival at $name at the $corner corner"
   }
-  return [list $low $high]
+  return $arrival
+}
+proc value_range {values} {
+  set values [lsort -real [dict values $values]]
+  return [list [lindex $values 0] [lindex $values end]]
 }
 
-lassign [arrival_range u_csr/*] core_low core_high
-lassign [arrival_range u_axi_slave/*] bus_low bus_high
-set gap [expr {($core_low + $core_high - $bus_low - $bus_high) / 2.0}]
-puts [format "ECO %s: core_clk %.1f to %.1f ps at the register file, aclk %.1f to %.1f ps at the bus slave; middles %.1f ps apart" \
-  $::env(ECO_FUNC_MODE) $core_low $core_high $bus_low $bus_high $gap]
+# aclk against core_clk at both corners
+# The register file's and the bus slave's arrival ranges go to 5_3_eco_aclk.txt at each corner, with the
+# delay of one step there: ECO_BALANCE_STEP_PS at the slow corner (a buffer put beside the aclk test mux
+# routed 21.5 ps in the twelfth run, where the tree stage's own delay buffers, on longer wires, read 26.3 ps),
+# scaled to the fast corner by the tree stage's delay buffers' fast-to-slow ratio (16.1 to 26.3 ps there), or
+# by the bus slave's latency if the tree stage put none. flow/eco.tcl
+# chooses its delay steps on both corners: in the twelfth run a step decided on the slow corner's middles left
+# aclk against core_clk at 29.0 ps there and 44.2 ps at the fast corner, over the limit of 40, since the
+# register file's arrivals spread 33.5 ps at the fast corner against the bus slave's 5.8 ps.
+set lines {}
+foreach corner {slow fast} {
+  lassign [value_range [corner_arrivals u_csr/* $corner]] core_low core_high
+  lassign [value_range [corner_arrivals u_axi_slave/* $corner]] bus_low bus_high
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {![string match aclk_delay_* [$inst getName]]} continue
+    set name [$inst getName]
+    set from [pin_arrival $name/A $corner]
+    set to [pin_arrival $name/Y $corner]
+    lappend delays [expr {$to - $from}]
+  }
+  if {$corner eq "slow"} {
+    set step [expr {double($::env(ECO_BALANCE_STEP_PS))}]
+    set slow_delays $delays
+    set slow_bus_sum [expr {$bus_low + $bus_high}]
+  } elseif {[llength $delays]} {
+    set step [expr {$::env(ECO_BALANCE_STEP_PS) * [tcl::mathop::+ {*}$delays] / [tcl::mathop::+ {*}$slow_delays]}]
+  } else {
+    set step [expr {$::env(ECO_BALANCE_STEP_PS) * ($bus_low + $bus_high) / $slow_bus_sum}]
+  }
+  puts [format "ECO %s %s: core_clk %.1f to %.1f ps at the register file, aclk %.1f to %.1f ps at the bus slave; the tree stage's %d aclk delay buffers %s ps; one step taken as %.1f ps" \
+    $::env(ECO_FUNC_MODE) $corner $core_low $core_high $bus_low $bus_high [llength $delays] \
+    [lmap delay $delays {format %.1f $delay}] $step]
+  lappend lines [format "%s %.2f %.2f %.2f %.2f %.2f" $corner $core_low $core_high $bus_low $bus_high $step]
+}
 set file [open $out/5_3_eco_aclk.txt w]
-puts $file [format %.1f $gap]
+puts $file [join $lines \n]
 close $file
