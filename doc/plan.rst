@@ -808,11 +808,28 @@ along x (32 gates became 78). At global route that took core_clk insertion from 
 The placement estimate on which the tree stage balances ``aclk`` and the shift-mode trees
 differs from extraction by tens of ps, and differently for each tree, so the routed ECO
 (``flow/eco_measure.tcl``, ``flow/eco.tcl``) sets those delay buffers again on the routed
-database's extracted parasitics: whole ``BUFx4`` steps after the ``aclk`` mux by the gap
-between the middles of the register file's and the bus slave's arrivals in func_a, then, in
+database's extracted parasitics: whole ``BUFx4`` steps after the ``aclk`` mux, then, in
 shift, the buffers on the ``aclk`` and sample muxes' scan inputs by each tree's gap to the
-mean of all ``scan_clk`` registers. It then repairs shift-mode hold to 12 ps and, since the
-router cannot route only the changed nets of a routed database, routes the block again.
+mean of all ``scan_clk`` registers. It then repairs shift-mode hold and, since the router
+cannot route only the changed nets of a routed database, routes the block again.
+
+From the thirteenth run the ``aclk`` steps are chosen on both corners: the register file's
+and the bus slave's arrival ranges are read in func_a at the slow and the fast corner, a
+step counts ``ECO_BALANCE_STEP_PS`` (22 ps) at the slow corner and that times the tree
+stage's own delay buffers' fast-to-slow ratio at the fast one, and the ECO takes the number
+of steps for which the worse corner's worst pair (the clock report's figure) is least, if
+that lowers it by more than 2 ps. In the twelfth run one step, decided on the slow corner's
+middles, left 29.0 ps at the slow corner and 44.2 ps at the fast one (limit 40), because the
+register file's arrivals spread 33.5 ps at the fast corner against the bus slave's 5.8 ps;
+on that database the rule takes two steps, 34.5 ps predicted at the worse corner. In shift,
+after each tree's balance, a scan-input step is taken out again while the tree's latest
+sink lies beyond the insertion aim (340 ps) and the tree stays within 70 ps of the other
+registers' latest arrival: the twelfth run's scan_clk insertion, 350.2 ps, was the sample
+tree's. Shift hold is repaired to ``ECO_HOLD_MARGIN_PS`` (14 ps; 12 ps up to the twelfth
+run, whose register paths then read 6.0 ps or more at sign-off), and the tester inputs once
+more against an input delay ``ECO_INPUT_HOLD_MARGIN_PS`` (10 ps) earlier, referred to the
+register that the constraints' helper chooses on the edited tree; the twelfth run's
+``scan_in[7]`` to ``u_capture0/field_beats[6]/SI`` read +0.7 ps at sign-off.
 
 The same estimate misplaces the taps against each other: the seventh run's tree stage gave
 delay buffers to taps 0, 1, 2 and 5, and extracted, taps 5 and 2 were the latest (tap means
