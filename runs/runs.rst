@@ -166,6 +166,15 @@ Runs
      - 0
      - 916 after the ECO (router markers; routing and DRC checks passed)
      - 8,039 um2 of cells
+   * - ECO: aclk steps on both corners, shift insertion bound, tester-input hold margin (thirteenth run)
+     - ``dbc2935``
+     - GDS, whole signoff with this run's abstracts, SIGNOFF FAIL on slack only (shift hold); clock report failed (scan_clk 369.6 ps slow)
+     - +27.0 (signoff)
+     - 0 (signoff)
+     - -3.0 (signoff, scan_shift FF)
+     - 0
+     - 0 after the ECO
+     - 8,105 um2 of cells
 
 WNS and TNS are core_clk setup at the slow corner in func_a (func_b is equal). The
 placement rows use ideal clocks and estimated parasitics. The rows marked signoff are the

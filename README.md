@@ -23,22 +23,22 @@ are its. The later revisions add the hand-off views, the abstract check and the 
 test with delays to `make signoff`; those passed on the eleventh run's final database, run
 on their own (below).
 
-The twelfth run (`runs/2026-12-24-twelfth-run.rst`) is `make signoff` on a fresh clone of
-`90e8e91`, with the memories' pin columns on M5 tracks, the shift stage's hold margin at
-12 ps and a routed ECO that kept the untouched nets' wires. The ECO's routing of only the
-changed nets left 916 router markers and stopped on a pin without an access point. On its
-final database the whole sign-off run passed 28 checks, routing and DRC among them, and
-failed the rebuilt check only, because the committed abstracts are the eleventh run's
-(SIGNOFF FAIL; setup +29.1 ps, hold +0.7 ps in shift). The clock report failed on `aclk`
-against `core_clk` at the fast corner (44.2 ps, limit 40) and on scan_clk insertion
-(350.2 ps, limit 350), so that database is not signed off and its abstracts were not
-committed. The flow after it (`3436c81`) routes every net again in the ECO, as the
-eleventh run did.
+The twelfth run (`runs/2026-12-24-twelfth-run.rst`, `90e8e91`) missed `aclk` against
+`core_clk` at the fast corner (44.2 ps, limit 40), scan_clk insertion (350.2 ps) and left
+shift hold at +0.7 ps. The thirteenth run (`runs/2026-12-24-thirteenth-run.rst`), `make
+signoff` on a fresh clone of `dbc2935`, chooses the ECO's `aclk` steps on both corners and
+adds a hold margin for the tester inputs. `aclk` against `core_clk` then passed at both
+corners (32.6 ps slow, 31.6 ps fast), and routing, LVS and DRC passed with 0 router
+violations. Its whole sign-off run, with its own abstracts, failed on slack alone: hold in
+scan_shift -3.0 ps at FF (13 endpoints into the bus slave) and -0.3 ps at TT; setup
++27.0 ps. The clock report failed on scan_clk insertion, 369.6 ps at the bus slave, because
+the ECO's shift balance of the `aclk` tree oscillated and timed its new nets without their
+wire. That database is not signed off.
 
 Open, each with its record:
 
-- a clean `make signoff` of the present flow, with every own check, the switch test with
-  delays and the views on its final database;
+- a clean `make signoff` of the present flow that passes: the thirteenth run's shift-mode
+  `aclk` balance (hold -3.0 ps, scan_clk insertion 369.6 ps) is the next fix;
 - the plan's implementation margins (doc/plan.rst, Implementation margins) are not met by
   the eleventh run: setup +9.7 ps against 15, `core_clk` insertion 343.5 ps and scan_clk
   348.1 ps against 340, `aclk` against `core_clk` 35.2 ps against 30 (slow corner);
@@ -52,7 +52,8 @@ Open, each with its record:
   SS), under the 500 ps of the requirements even without a switch (doc/plan.rst, Sample
   clock switch);
 - the memory pin that two ECO routings left open (review row L11): every pin column is now
-  on an M5 track, which no whole sign-off run has judged yet.
+  on an M5 track, and the twelfth and thirteenth runs' whole sign-off runs passed routing
+  and LVS with it; two runs do not yet show that it cannot come back.
 
 ## Targets against results
 
