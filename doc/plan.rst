@@ -829,7 +829,13 @@ tree's. Shift hold is repaired to ``ECO_HOLD_MARGIN_PS`` (14 ps; 12 ps up to the
 run, whose register paths then read 6.0 ps or more at sign-off), and the tester inputs once
 more against an input delay ``ECO_INPUT_HOLD_MARGIN_PS`` (10 ps) earlier, referred to the
 register that the constraints' helper chooses on the edited tree; the twelfth run's
-``scan_in[7]`` to ``u_capture0/field_beats[6]/SI`` read +0.7 ps at sign-off.
+``scan_in[7]`` to ``u_capture0/field_beats[6]/SI`` read +0.7 ps at sign-off. The thirteenth run
+(``runs/2026-12-24-thirteenth-run.rst``) met ``aclk`` against ``core_clk`` at both corners
+(32.6 and 31.6 ps), but its shift balance of the ``aclk`` tree oscillated by one routed step
+(about 23 ps against a dead band of 11 ps) and timed the new nets on the long scan feed
+without wire, so sign-off read that tree 34 ps later than the ECO (scan_clk insertion
+369.6 ps) and shift hold missed by 3.0 ps. The balance needs a dead band wider than half a
+routed step and the new nets' wire estimated before it times them.
 
 The same estimate misplaces the taps against each other: the seventh run's tree stage gave
 delay buffers to taps 0, 1, 2 and 5, and extracted, taps 5 and 2 were the latest (tap means

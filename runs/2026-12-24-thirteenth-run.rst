@@ -113,8 +113,14 @@ both corners:
 
 Scan shift passed through all eight chains, input padding passed (554 buffers, farthest
 20.1 um), the trunk check passed, and the cell mix passed at 12.9% SLVT of 62,151 standard
-cells. The zone-switch test and the abstract check had not finished when this record was
-written.
+cells. The zone-switch test passed on this run's final database at the slow corner, the
+fast corner and without delays: 200 switches each, 25,908 sample words checked, none lost or
+repeated, largest switch 6 new-clock cycles, smallest low phase 478 ps (slow), 491 ps (fast)
+and 500 ps (no delays), each against its point's own steady phase; its bad inputs failed
+(the cut cross-coupling with deselected-clock edges and low phases of 145 and 117 ps, the
+dropped word with 31 words lost). The abstract check, run on this run's own abstracts, had
+passed 48 of its 56 port groups (func_a and func_b) and was still timing scan_shift when
+this record was written.
 
 The shift-mode miss
 -------------------
@@ -132,14 +138,23 @@ the bus slave then miss hold in shift by up to 3.0 ps, with the bus slave's cloc
 
 What would fix it, not yet run: a dead band of more than half a routed step in the shift
 balance, parasitics estimated for the nets that the ECO creates before it times them, and
-the same insertion bound applied against the routed feed. A scripted ECO on this routed
-database, taking ``scan_aclk_delay_eco_9`` out, was not tried within the session.
+the same insertion bound applied against the routed feed.
+
+A scripted stage after the ECO (``flow/eco_shift.tcl`` on branch ``eco-shift-trial``,
+``25d9c1f``, not merged) was tried on a copy of this run's build. On the routed database's
+extracted parasitics it read the ``aclk`` registers in shift at 361.0 to 369.6 ps (slow),
+as the clock report does, took ``scan_aclk_delay_eco_9`` out (31.2 ps, predicted 329.8 to
+338.4 ps with the feed's wire ending on the mux), and took the wires of the one changed
+net out. Its skew guard compared against all other registers, whose earliest (78.0 ps) is
+a switch flip-flop on the raw afe clock, so that guard did not bind. Detailed routing in
+the same session kept every other wire, as in the twelfth run's changed-nets routing, and
+left 899 violations after its first pass of 18 minutes; it was stopped there, so the
+stage's result was not judged.
 
 Not run or not done
 -------------------
 
-* The zone-switch test and the abstract check on this run's final database had not
-  finished when this record was written.
+* The abstract check's scan_shift groups had not finished when this record was written.
 * The command's run inside ``make signoff`` was stopped (above); ``make signoff`` itself
   ends with a failure, from the clock report.
 * No run of a fix for the shift balance was made.
