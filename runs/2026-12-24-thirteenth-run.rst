@@ -118,9 +118,9 @@ fast corner and without delays: 200 switches each, 25,908 sample words checked, 
 repeated, largest switch 6 new-clock cycles, smallest low phase 478 ps (slow), 491 ps (fast)
 and 500 ps (no delays), each against its point's own steady phase; its bad inputs failed
 (the cut cross-coupling with deselected-clock edges and low phases of 145 and 117 ps, the
-dropped word with 31 words lost). The abstract check, run on this run's own abstracts, had
-passed 48 of its 56 port groups (func_a and func_b) and was still timing scan_shift when
-this record was written.
+dropped word with 31 words lost). The abstract check passed on this run's own abstracts, 56
+of 56 port groups in every mode and corner (largest residual 0.74 ps, at ``res_valid``), and
+failed its bad input (7 passed, 1 failed).
 
 The shift-mode miss
 -------------------
@@ -154,7 +154,6 @@ stage's result was not judged.
 Not run or not done
 -------------------
 
-* The abstract check's scan_shift groups had not finished when this record was written.
 * The command's run inside ``make signoff`` was stopped (above); ``make signoff`` itself
   ends with a failure, from the clock report.
 * No run of a fix for the shift balance was made.
