@@ -67,7 +67,7 @@ module mondulkiri_sbd #(
   logic [1:0]  iterations;
   logic [15:0] timeout_cycles;
   logic [15:0] threshold;
-  logic [7:0]  quiet_cycles;
+  logic [7:0]  quiet_applied;
   logic [4:0]  zone_applied;
   logic        rate_applied;
   logic [15:0] freq_n_applied;
@@ -93,6 +93,7 @@ module mondulkiri_sbd #(
   logic [2:0]       read_enable;
   logic [2:0]       read_buffer;
   logic [2:0][5:0]  read_address;
+  logic [2:0]       read_done;
   logic [2:0][63:0] read_data;
 
   logic [2:0]       unpaired_pulse;
@@ -223,7 +224,7 @@ module mondulkiri_sbd #(
     .gate_q        (gate_q),
     .field_open    (field_open),
     .handover_busy (handover_busy),
-    .quiet_cycles  (quiet_cycles),
+    .quiet_applied (quiet_applied),
     .pause_request (pause_request),
     .wedge         (wedge),
     .paused        (paused),
@@ -254,6 +255,7 @@ module mondulkiri_sbd #(
     .read_enable   (read_enable[0]),
     .read_buffer   (read_buffer[0]),
     .read_address  (read_address[0]),
+    .read_done     (read_done[0]),
     .read_data     (read_data[0])
   );
 
@@ -281,6 +283,7 @@ module mondulkiri_sbd #(
     .read_enable   (read_enable[1]),
     .read_buffer   (read_buffer[1]),
     .read_address  (read_address[1]),
+    .read_done     (read_done[1]),
     .read_data     (read_data[1])
   );
 
@@ -308,6 +311,7 @@ module mondulkiri_sbd #(
     .read_enable   (read_enable[2]),
     .read_buffer   (read_buffer[2]),
     .read_address  (read_address[2]),
+    .read_done     (read_done[2]),
     .read_data     (read_data[2])
   );
 
@@ -328,6 +332,7 @@ module mondulkiri_sbd #(
     .read_enable    (read_enable[0]),
     .read_buffer    (read_buffer[0]),
     .read_address   (read_address[0]),
+    .read_done      (read_done[0]),
     .read_data      (read_data[0]),
     .zone_applied   (zone_applied),
     .freq_n_applied (freq_n_applied),
@@ -361,6 +366,7 @@ module mondulkiri_sbd #(
     .read_enable    (read_enable[1]),
     .read_buffer    (read_buffer[1]),
     .read_address   (read_address[1]),
+    .read_done      (read_done[1]),
     .read_data      (read_data[1]),
     .zone_applied   (zone_applied),
     .freq_n_applied (freq_n_applied),
@@ -394,6 +400,7 @@ module mondulkiri_sbd #(
     .read_enable    (read_enable[2]),
     .read_buffer    (read_buffer[2]),
     .read_address   (read_address[2]),
+    .read_done      (read_done[2]),
     .read_data      (read_data[2]),
     .zone_applied   (zone_applied),
     .freq_n_applied (freq_n_applied),
@@ -492,6 +499,7 @@ module mondulkiri_sbd #(
     .wedge            (result_wedge),
     .zone             (result_zone),
     .enable           (enable),
+    .capture_reset    (capture_reset),
     .iterations       (iterations),
     .timeout_cycles   (timeout_cycles),
     .threshold        (threshold),
@@ -683,7 +691,7 @@ module mondulkiri_sbd #(
     .iterations        (iterations),
     .timeout_cycles    (timeout_cycles),
     .threshold         (threshold),
-    .quiet_cycles      (quiet_cycles),
+    .quiet_applied     (quiet_applied),
     .zone_applied      (zone_applied),
     .rate_applied      (rate_applied),
     .freq_n_applied    (freq_n_applied),

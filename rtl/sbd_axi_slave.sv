@@ -82,18 +82,28 @@ module sbd_axi_slave (
             end
           end
         end
+        // a master that a bus reset has withdrawn drops its valids before the handshake edge,
+        // so without them nothing was transferred and no request is made
         STATE_ACCEPT_WRITE: begin
-          state <= STATE_REQUEST;
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
-          write_turn <= 1'b0;
-          bus_request <= 1'b1;
+          if (write_waiting) begin
+            state <= STATE_REQUEST;
+            write_turn <= 1'b0;
+            bus_request <= 1'b1;
+          end else begin
+            state <= STATE_IDLE;
+          end
         end
         STATE_ACCEPT_READ: begin
-          state <= STATE_REQUEST;
           s_axi_arready <= 1'b0;
-          write_turn <= 1'b1;
-          bus_request <= 1'b1;
+          if (read_waiting) begin
+            state <= STATE_REQUEST;
+            write_turn <= 1'b1;
+            bus_request <= 1'b1;
+          end else begin
+            state <= STATE_IDLE;
+          end
         end
         STATE_REQUEST: begin
           if (complete) begin

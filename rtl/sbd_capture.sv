@@ -22,6 +22,7 @@ module sbd_capture (
   input  logic        read_enable,
   input  logic        read_buffer,
   input  logic [5:0]  read_address,
+  input  logic        read_done,
   output logic [63:0] read_data
 );
 
@@ -32,6 +33,14 @@ module sbd_capture (
   logic        gate_previous;
   logic        field_start;
   logic        start_dropped;
+  logic [2:0]  start_slot;
+  logic        slot_busy;
+  logic [2:0]  handed_slot [3];
+  logic [1:0]  unread;
+  logic        release_in_sample;
+  logic        release_seen;
+  logic        release_pulse;
+  logic        release_toggle;
   logic        field_accept;
   logic        field_end;
   logic        beat_taken;
@@ -82,7 +91,7 @@ module sbd_capture (
 
   // field start and end
   assign field_start = gate_q & (~gate_previous | leaving_reset);
-  assign start_dropped = paused | (leaving_reset & gate_previous);
+  assign start_dropped = paused | (leaving_reset & gate_previous) | slot_busy;
   assign field_accept = field_start & ~start_dropped;
   assign field_end = field_open & ~gate_q;
   assign beat_taken = field_accept | (field_open & gate_q & ~beat_count[6]);
@@ -208,6 +217,46 @@ module sbd_capture (
 
   assign handover_busy = handover_toggle ^ ack_in_sample;
 
+  // slots still to be read
+  // a field whose slot holds a handed-over field that the correlator has not read to its end is
+  // dropped at its first beat, so that none of its beats overwrites that field
+  sbd_sync u_sync_release (
+    .clk (sample_clk),
+    .d   (release_toggle),
+    .q   (release_in_sample)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    if (reset) begin
+      release_seen <= 1'b0;
+    end else begin
+      release_seen <= release_in_sample;
+    end
+  end
+
+  assign release_pulse = release_in_sample ^ release_seen;
+
+  always_ff @(posedge sample_clk) begin
+    if (reset) begin
+      unread <= 2'd0;
+    end else if (record_load & ~release_pulse) begin
+      unread <= unread + 2'd1;
+    end else if (release_pulse & ~record_load & (unread != 2'd0)) begin
+      unread <= unread - 2'd1;
+    end
+  end
+
+  always_ff @(posedge record_clock) begin
+    handed_slot[0] <= {current_burst, current_wedge[1:0]};
+    handed_slot[1] <= handed_slot[0];
+    handed_slot[2] <= handed_slot[1];
+  end
+
+  assign start_slot = {burst_q, wedge[1:0]};
+  assign slot_busy = (unread != 2'd0 && handed_slot[0] == start_slot)
+                     || (unread[1] && handed_slot[1] == start_slot)
+                     || (unread == 2'd3 && handed_slot[2] == start_slot);
+
   // dropped fields
   always_ff @(posedge sample_clk) begin
     if (reset | record_load) begin
@@ -251,6 +300,14 @@ module sbd_capture (
   end
 
   assign field_valid = ~core_side_reset & (toggle_in_core ^ ack_toggle);
+
+  always_ff @(posedge core_clk) begin
+    if (core_side_reset) begin
+      release_toggle <= 1'b0;
+    end else if (read_done) begin
+      release_toggle <= ~release_toggle;
+    end
+  end
 
   // read port
   always_ff @(posedge core_clk) begin

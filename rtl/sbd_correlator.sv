@@ -14,6 +14,7 @@ module sbd_correlator #(
   output logic               read_enable,
   output logic               read_buffer,
   output logic [5:0]         read_address,
+  output logic               read_done,
   input  logic [63:0]        read_data,
   input  logic [4:0]         zone_applied,
   input  logic [15:0]        freq_n_applied,
@@ -249,6 +250,7 @@ module sbd_correlator #(
   assign read_enable = field_take || read_more;
   assign read_buffer = field_take ? field_burst : read_burst;
   assign read_address = field_take ? {field_slot, 4'd0} : {read_slot, read_word};
+  assign read_done = (field_take && field_beats <= 7'd4) || (read_more && words_left == 4'd1);
 
   always_ff @(posedge clk) begin
     if (reset) begin

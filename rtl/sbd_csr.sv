@@ -19,7 +19,7 @@ module sbd_csr (
   output logic [1:0]       iterations,
   output logic [15:0]      timeout_cycles,
   output logic [15:0]      threshold,
-  output logic [7:0]       quiet_cycles,
+  output logic [7:0]       quiet_applied,
   output logic [4:0]       zone_applied,
   output logic             rate_applied,
   output logic [15:0]      freq_n_applied,
@@ -126,6 +126,7 @@ module sbd_csr (
   logic [31:0] memory_rdata;
 
   logic [4:0]  zone_staged;
+  logic [7:0]  quiet_cycles;
   logic        rate_staged;
   logic [15:0] freq_n_staged;
   logic [15:0] freq_q_staged;
@@ -384,7 +385,8 @@ module sbd_csr (
     .q   (pause_acknowledged)
   );
 
-  assign staged_write = register_write && (register_index == REG_ZONE || register_index == REG_FREQ);
+  assign staged_write = register_write
+                        && (register_index == REG_ZONE || register_index == REG_FREQ || register_index == REG_GAP);
   assign apply_context = zone_state == ZONE_PAUSE && pause_acknowledged;
   assign pending = staged_dirty || zone_state != ZONE_IDLE;
 
@@ -441,11 +443,13 @@ module sbd_csr (
       rate_applied <= 1'b0;
       freq_n_applied <= '0;
       freq_q_applied <= '0;
+      quiet_applied <= 8'd32;
     end else begin
       zone_applied <= zone_staged;
       rate_applied <= rate_staged;
       freq_n_applied <= freq_n_staged;
       freq_q_applied <= freq_q_staged;
+      quiet_applied <= quiet_cycles;
     end
   end
 

@@ -11,6 +11,7 @@ module sbd_solver (
   input  logic [2:0][7:0]  wedge,
   input  logic [2:0][4:0]  zone,
   input  logic             enable,
+  input  logic             capture_reset,
   input  logic [1:0]       iterations,
   input  logic [15:0]      timeout_cycles,
   input  logic [15:0]      threshold,
@@ -59,6 +60,11 @@ module sbd_solver (
   logic [2:0]  held;
   logic [2:0]  settled;
   logic [2:0]  fresh;
+  logic        forget;
+  logic [2:0]  discard_new;
+  logic        solve_clock;
+  logic [1:0]  solve_iterations;
+  logic [15:0] solve_threshold;
   logic [2:0][7:0] held_wedge;
   logic [2:0]  held_enable;
   logic [7:0]  first_wedge;
@@ -203,7 +209,7 @@ module sbd_solver (
     assign age = held_wedge[r] - last_wedge;
 
     always_ff @(posedge clk) begin
-      fresh[r] <= age != 8'd0 && !age[7];
+      fresh[r] <= (forget && !capture_reset) || (age != 8'd0 && !age[7]);
     end
   end
 
@@ -245,6 +251,7 @@ module sbd_solver (
     assign later[r] = judged && held_enable[r] && fresh[r] && !match[r];
     assign stale[r] = judged && held_enable[r] && (!fresh[r] || (match[r] && present[r]));
     assign discard[r] = judged && !held_enable[r];
+    assign discard_new[r] = discard[r] && fresh[r];
   end
 
   assign accepting = !busy;
@@ -266,6 +273,7 @@ module sbd_solver (
       busy <= 1'b0;
       present <= 3'b000;
       last_wedge <= 8'd0;
+      forget <= 1'b0;
       stale_pulse <= 1'b0;
       timeout_pulse <= 1'b0;
     end else begin
@@ -280,8 +288,37 @@ module sbd_solver (
         open <= open || |fill;
         busy <= busy || close;
         present <= present | fill;
+        if (discard_new[0]) begin
+          last_wedge <= held_wedge[0];
+        end else if (discard_new[1]) begin
+          last_wedge <= held_wedge[1];
+        end else if (discard_new[2]) begin
+          last_wedge <= held_wedge[2];
+        end
+      end
+
+      // wedges keep being numbered while capture is held in reset, so the first result after
+      // the release is new whatever its distance from the last solved wedge
+      if (capture_reset) begin
+        forget <= 1'b1;
+      end else if (|take) begin
+        forget <= 1'b0;
       end
     end
+  end
+
+  // the count and the threshold hold for the whole solve, so that a register write during it
+  // neither skips the end test nor starts a pass without its table read
+  sbd_clock_gate u_solve_gate (
+    .clk         (clk),
+    .enable      (reset || close),
+    .test_enable (scan_en),
+    .gated_clk   (solve_clock)
+  );
+
+  always_ff @(posedge solve_clock) begin
+    solve_iterations <= iterations;
+    solve_threshold <= threshold;
   end
 
   // the timer runs one count ahead and the compare is registered, so timer_due tells whether
@@ -534,7 +571,7 @@ module sbd_solver (
   // the first pass runs with the table reads off, so the idle ports return zero and the pass
   // yields est_0. the convergence test takes cycles 1 to 3 of the next pass and the loop stops
   // in cycle 3. the read that this pass has already started is harmless and is not used.
-  assign last_iteration = !fit_valid || iteration == {1'b0, iterations} + 3'd1;
+  assign last_iteration = !fit_valid || iteration == {1'b0, solve_iterations} + 3'd1;
   assign finish = looping && phase == 4'd2 && !first_pass
                   && (!fit_valid || (iteration != 3'd0 && (converged || last_iteration)));
 
@@ -738,8 +775,8 @@ module sbd_solver (
 
   // convergence test and position, split at byte boundaries over cycles 1 to 3
   always_ff @(posedge clk) begin
-    threshold_less <= threshold - 16'd1;
-    threshold_zero <= threshold == 16'd0;
+    threshold_less <= solve_threshold - 16'd1;
+    threshold_zero <= solve_threshold == 16'd0;
   end
 
   sbd_clock_gate u_test_gate (
@@ -760,9 +797,9 @@ module sbd_solver (
       position_low <= {1'b0, estimate[7:0]} + {1'b0, bias[7:0]};
       position_high <= estimate[15:8] + bias[15:8];
     end else begin
-      below_high[0] <= change[15:8] < threshold[15:8];
-      equal_high[0] <= change[15:8] == threshold[15:8];
-      below_low[0] <= change[7:0] < threshold[7:0];
+      below_high[0] <= change[15:8] < solve_threshold[15:8];
+      equal_high[0] <= change[15:8] == solve_threshold[15:8];
+      below_low[0] <= change[7:0] < solve_threshold[7:0];
       below_high[1] <= ~change[15:8] < threshold_less[15:8];
       equal_high[1] <= ~change[15:8] == threshold_less[15:8];
       below_low[1] <= ~change[7:0] < threshold_less[7:0];

@@ -5,7 +5,7 @@ module sbd_wedge_count (
   input  logic [2:0] gate_q,
   input  logic [2:0] field_open,
   input  logic [2:0] handover_busy,
-  input  logic [7:0] quiet_cycles,
+  input  logic [7:0] quiet_applied,
   input  logic       pause_request,
   output logic [7:0] wedge,
   output logic       paused,
@@ -14,6 +14,9 @@ module sbd_wedge_count (
 
   logic [2:0] gate_previous;
   logic [7:0] quiet_count;
+  logic [7:0] quiet_cycles;
+  logic       pause_release;
+  logic       quiet_clock;
   logic       quiet_reached;
   logic       wedge_advance;
   logic       wedge_load;
@@ -67,6 +70,8 @@ module sbd_wedge_count (
     .q   (pause_request_sync)
   );
 
+  assign pause_release = paused & ~pause_request_sync;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       paused <= 1'b0;
@@ -78,5 +83,22 @@ module sbd_wedge_count (
   end
 
   assign pause_ack = paused;
+
+  // GAP.quiet is copied at the end of a pause, when the register file has held its applied
+  // value since before the request fell
+  sbd_clock_gate u_quiet_gate (
+    .clk         (clk),
+    .enable      (reset | pause_release),
+    .test_enable (scan_en),
+    .gated_clk   (quiet_clock)
+  );
+
+  always_ff @(posedge quiet_clock) begin
+    if (reset) begin
+      quiet_cycles <= 8'd32;
+    end else begin
+      quiet_cycles <= quiet_applied;
+    end
+  end
 
 endmodule

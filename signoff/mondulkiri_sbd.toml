@@ -55,8 +55,8 @@ reason = "in shift the reset pins still reach only the reset synchronizers, whic
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture*.handover_toggle", "u_capture*.ack_toggle"]
-reason = "hand-over toggle of each capture unit and its acknowledgement toggle, each through a two-stage sbd_sync"
+from = ["u_capture*.handover_toggle", "u_capture*.ack_toggle", "u_capture*.release_toggle"]
+reason = "hand-over toggle of each capture unit, its acknowledgement toggle and the toggle that frees a read slot, each through a two-stage sbd_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -84,9 +84,9 @@ from = ["u_capture*.field_burst", "u_capture*.field_wedge", "u_capture*.field_be
 reason = "hand-over record, held from the toggle until the acknowledgement returns, and taken only when the synchronized toggle differs from the acknowledgement"
 
 [[crossing]]
-scheme = "static"
-from = ["u_csr.quiet_cycles"]
-reason = "GAP.quiet may change only while capture is held in reset, as the register map requires, so no wedge is numbered against a changing value"
+scheme = "qualified"
+from = ["u_csr.quiet_applied"]
+reason = "applied GAP.quiet, loaded only while the wedge counter acknowledges a pause and copied in the sample domain when the synchronized pause request falls"
 
 [[allow]]
 what = "constant_output"
