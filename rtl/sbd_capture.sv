@@ -36,6 +36,7 @@ module sbd_capture (
   logic [2:0]  start_slot;
   logic        slot_busy;
   logic [2:0]  handed_slot [3];
+  logic [2:0]  earlier_slot [2];
   logic [1:0]  unread;
   logic        release_in_sample;
   logic        release_seen;
@@ -246,11 +247,15 @@ module sbd_capture (
     end
   end
 
+  // the record itself holds the latest slot
   always_ff @(posedge record_clock) begin
-    handed_slot[0] <= {current_burst, current_wedge[1:0]};
-    handed_slot[1] <= handed_slot[0];
-    handed_slot[2] <= handed_slot[1];
+    earlier_slot[0] <= {field_burst, field_slot};
+    earlier_slot[1] <= earlier_slot[0];
   end
+
+  assign handed_slot[0] = {field_burst, field_slot};
+  assign handed_slot[1] = earlier_slot[0];
+  assign handed_slot[2] = earlier_slot[1];
 
   assign start_slot = {burst_q, wedge[1:0]};
   assign slot_busy = (unread != 2'd0 && handed_slot[0] == start_slot)
