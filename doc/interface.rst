@@ -110,7 +110,24 @@ samples). ``rc_burst[r]`` is sampled with the first beat of the burst. Every wed
 burst N and then burst Q on each reader, and between two wedges all three gates stay low
 for at least ``GAP.quiet`` sample cycles. The three readers' bursts of one wedge may start
 at different times, but no gate may rise for the next wedge until the quiet gap has
-passed. The read channel starts no wedge while ``STATUS.pending`` is 1.
+passed. The read channel starts no wedge while ``STATUS.pending`` is 1. After a core
+reset it also starts no wedge until the sample clock is back on ``afe_a`` (Resets),
+although ``STATUS.pending`` already reads 0.
+
+A field is handed over to the core when its gate falls. A field that ends before the
+hand-over of the previous field of its reader has been acknowledged is dropped and counted.
+The hand-over is acknowledged when the correlator takes the field. A free correlator takes
+it at once, and behind a field of ``b`` beats the correlator takes the next field of that
+reader ``max(2, ceil(2 * b / CORR_WIDTH))`` core cycles after it took the earlier one. A Q
+field is also taken only after the pair of the previous wedge has passed to the metric
+unit, which in turn waits for the solver. With the correlator free, the gates of two fields
+of one reader must fall at least seven sample cycles apart at rate A and six at rate B.
+These figures allow one extra cycle in each synchronizer of the hand-over.
+
+The block takes wedges without a drop when they start at least 101 core cycles apart (90
+sample cycles at rate A, 72 at rate B) and every field keeps the rule above. That interval
+is the solver's time for one wedge at four iterations: 46 cycles of setup, five passes of
+10 cycles, three cycles for the last convergence test and two to take the next wedge.
 
 Result port
 -----------
@@ -147,13 +164,16 @@ AXI4-Lite slave
 The slave handles one transaction at a time. A write starts when both ``s_axi_awvalid`` and
 ``s_axi_wvalid`` are high, and ``s_axi_awready`` and ``s_axi_wready`` are then high
 together for one cycle. A read starts on ``s_axi_arvalid`` with ``s_axi_arready`` high for
-one cycle. When a read and a write wait at once, they alternate, the write first after
-reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until their ready. Responses are
-OKAY (0) or SLVERR (2). The order between a read and a write that wait together is as
-above; otherwise transactions complete in the order accepted.
+one cycle. When a read and a write wait at once, the slave takes the type other than that of
+the last accepted transaction, and the write after reset. ``s_axi_bvalid`` and
+``s_axi_rvalid`` stay high until their ready. Responses are OKAY (0) or SLVERR (2). The
+order between a read and a write that wait together is as above; otherwise transactions
+complete in the order accepted.
 
-A register read returns the value after every earlier write. An access to a table, offset or log address takes some
-tens of core cycles, since it waits for a free macro cycle.
+A register read returns the value after every earlier write. ``s_axi_bvalid`` or
+``s_axi_rvalid`` rises 4 core cycles after the edge that accepts a register access. An
+access to a table, offset or log address waits for a macro cycle that the hardware client
+does not use, and its response rises at most 12 core cycles after the accepting edge.
 
 Registers
 ---------
@@ -182,7 +202,9 @@ and a write to ``COUNTS`` clears the strobed bytes.
    * - 0x0008
      - ``STATUS``
      - RO
-     - ``pending`` [0], ``rate`` [1] (applied), ``switch_done`` [2], ``last_wedge`` [15:8]
+     - ``pending`` [0], ``rate`` [1] (applied), ``switch_done`` [2] (1 when the sample
+       clock runs on the clock of the select that the switch's filter passes, which lags
+       ``rate``), ``last_wedge`` [15:8]
    * - 0x000C
      - ``ZONE``
      - RW
@@ -286,14 +308,20 @@ Resets
        OKAY). A table entry that an interrupted write addressed holds the old or the new
        value. ``res_valid`` is low. Samples are dropped.
        Registers return to their reset values. The sample clock returns to ``afe_a``
-       16 core cycles after the assertion, through a normal switch.
-     - The first AXI transaction is accepted on the first ``aclk`` edge at which the core
-       is out of reset. Tables keep their contents.
+       through a normal switch, which starts 16 core cycles after the reset reaches the core
+       and takes up to eight ``afe_a`` cycles.
+     - The slave first accepts a transaction (the handshake edge) on the second ``aclk``
+       edge at or after the fifth ``core_clk`` edge after ``core_rst_n`` rises. Tables and
+       the wedge log keep their contents, and ``LOG.next`` returns to 0.
    * - ``aclk_rst_n``
-     - All AXI outputs are low. An accepted transaction gets no response. A write whose
-       address and data were both accepted has started, and it completes in the core like
-       any register, table or log operation that the register file has started.
-     - The slave accepts a transaction in the first cycle after release.
+     - From the third ``aclk`` edge after the pin falls, ``s_axi_awready``,
+       ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low,
+       and ``s_axi_rdata``, ``s_axi_bresp`` and ``s_axi_rresp`` may take any value. An
+       accepted transaction gets no response. A write whose address and data were both
+       accepted has started, and it completes in the core like any register, table or log
+       operation that the register file has started.
+     - With the core out of reset, the slave first accepts a transaction on the sixth
+       ``aclk`` edge after ``aclk_rst_n`` rises.
    * - ``CTRL.capture_reset``
      - Samples are dropped. Fields handed over before the reset are never read. The wedge
        counter keeps counting, so a capture reset in the middle of a wedge uses up that

@@ -57,9 +57,11 @@ the low two bits of its wedge number, so the word address is ``{wedge[1:0], word
 
 A field is dropped, and counted in the handed-over drop count, when
 
-* its first beat was seen while the unit was paused or in capture reset,
+* its first beat was seen while the unit was paused,
 * it ends while the previous hand-over has not been acknowledged, or
 * its gate was already high when the unit left reset.
+
+A field seen wholly during a capture reset is dropped and not counted.
 
 Hand-over record
 ~~~~~~~~~~~~~~~~
@@ -149,7 +151,9 @@ Wedge collection
 The solver remembers the last solved wedge ``L`` (0 after reset). A metric result is new
 when ``(wedge - L) mod 256`` lies from 1 to 127, and stale otherwise. Stale results are
 discarded and counted. While ``CTRL.enable`` is 0, every result is discarded without a
-count.
+count. Each result is judged on ``CTRL.enable`` when the solver can first take it, so a wedge
+already open when ``CTRL.enable`` is cleared is solved with the results it holds, at its
+timeout if the rest are discarded.
 
 The first new result opens the wedge ``W`` and starts the timeout counter. Results of ``W``
 fill the reader slots. A second result of one reader for ``W`` is stale. A new result of
@@ -198,7 +202,7 @@ The offset macro holds four 64-bit words per zone at word address ``{zone, k}``:
      - unused
 
 Offsets and the bias are signed, gains are unsigned with 0x8000 equal to 1.0, and floors
-are unsigned amplitudes.
+are unsigned amplitudes. Unused bits are stored and read back as written.
 
 For each reader ``r``, with ``p_r``, ``amp_n``, ``amp_q`` and ``quality`` from its metric
 result:
@@ -223,7 +227,9 @@ Iteration ``i`` (1 to ``CTRL.iterations + 1``) computes, for each reader:
 * ``e_r = v + ((s * frac_r) >> 10)``
 * ``x_r = wrap16(p_r - e_r - off_r)``
 
-and then ``est_new = wrap16((sum of wn_r * x_r) >> 16)``. The loop stops after the last
+and then ``est_new = wrap16((sum of wn_r * x_r) >> 16)``, which ``est`` takes after each
+iteration, including the one whose test stops the loop, so the result position and the
+``est`` of the next iteration use ``est_new``. The loop stops after the last
 iteration, or earlier when ``|wrap16(est_new - est)| < THRESH.value``. That test sets the
 converged flag, also when it passes at the last iteration. Readers with ``wn_r = 0`` are
 computed and add nothing. ``est_0`` comes from a first pass through the same pipeline with
