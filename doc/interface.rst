@@ -173,7 +173,8 @@ complete in the order accepted.
 A register read returns the value after every earlier write. ``s_axi_bvalid`` or
 ``s_axi_rvalid`` rises 4 core cycles after the edge that accepts a register access. An
 access to a table, offset or log address waits for a macro cycle that the hardware client
-does not use, and its response rises at most 12 core cycles after the accepting edge.
+does not use, and its response rises at most 12 core cycles after the accepting edge. The
+master samples it on the next ``aclk`` edge, at most 14 core cycles after the accepting edge.
 
 Registers
 ---------
