@@ -166,7 +166,9 @@ The slave handles one transaction at a time. A write starts when both ``s_axi_aw
 together for one cycle. A read starts on ``s_axi_arvalid`` with ``s_axi_arready`` high for
 one cycle. When a read and a write wait at once, the slave takes the type other than that of
 the last accepted transaction, and the write after reset. ``s_axi_bvalid`` and
-``s_axi_rvalid`` stay high until their ready. Responses are OKAY (0) or SLVERR (2). The
+``s_axi_rvalid`` stay high until their ready. A transaction is taken only at an edge where
+its valids and readies are high together, so one whose valids fall before that edge (as in
+a bus reset) has no effect. Responses are OKAY (0) or SLVERR (2). The
 order between a read and a write that wait together is as above; otherwise transactions
 complete in the order accepted.
 
@@ -233,7 +235,8 @@ and a write to ``COUNTS`` clears the strobed bytes.
    * - 0x0024
      - ``GAP``
      - RW
-     - ``quiet`` [7:0] (32); change only while capture is in reset
+     - ``quiet`` [7:0] (32); applied through a pause as ``ZONE``, and used from the end
+       of that pause
    * - 0x0028
      - ``COUNTS``
      - RO, write clears

@@ -34,7 +34,9 @@ Wedge numbering
 One 8-bit wedge counter in the sample domain numbers the wedges for all three readers. It
 counts sample cycles in which every registered gate is low. A rising gate of any reader
 after at least ``GAP.quiet`` such cycles advances the counter, and every field that starts
-from then on takes the new number. The counter and its quiet count are reset only by the
+from then on takes the new number. The counter compares with its own copy of ``GAP.quiet``,
+which it takes at the end of a pause (Zone changes), so the value never changes while it
+counts. The counter and its quiet count are reset only by the
 sample domain reset, never by the capture reset (``CTRL.capture_reset``). The quiet count
 saturates at 255 and starts at 255, so the first wedge after reset is number 1.
 
@@ -58,6 +60,8 @@ the low two bits of its wedge number, so the word address is ``{wedge[1:0], word
 A field is dropped, and counted in the handed-over drop count, when
 
 * its first beat was seen while the unit was paused,
+* its first beat finds its slot in its buffer held by a field of the unit that was handed
+  over and that the correlator has not yet read to the end (none of its beats is written),
 * it ends while the previous hand-over has not been acknowledged, or
 * its gate was already high when the unit left reset.
 
@@ -90,7 +94,10 @@ Hand-over record
 
 The sample side holds the record stable from the toggle until the core side's
 acknowledgement toggle has come back through its synchronizer. The core side acknowledges
-when the correlator takes the field.
+when the correlator takes the field, and toggles a release when the correlator reads the
+last word of the field. The sample side keeps the slots of the fields that it has handed
+over and whose release has not come back (at most three), and drops a field that starts in
+one of them.
 
 Correlator
 ~~~~~~~~~~
@@ -151,7 +158,11 @@ Wedge collection
 The solver remembers the last solved wedge ``L`` (0 after reset). A metric result is new
 when ``(wedge - L) mod 256`` lies from 1 to 127, and stale otherwise. Stale results are
 discarded and counted. While ``CTRL.enable`` is 0, every result is discarded without a
-count. Each result is judged on ``CTRL.enable`` when the solver can first take it, so a wedge
+count, and a discarded result that is new sets ``L`` as a solved wedge does, so ``L``
+follows the wedges that pass while the solver is off. Because the wedge counter keeps
+counting during a capture reset, the first result that the solver takes after
+``CTRL.capture_reset`` returns to 0 is new whatever its wedge number. A result that was
+still in the correlator or the metric unit at the release is judged in the same way. Each result is judged on ``CTRL.enable`` when the solver can first take it, so a wedge
 already open when ``CTRL.enable`` is cleared is solved with the results it holds, at its
 timeout if the rest are discarded.
 
@@ -218,6 +229,9 @@ result:
 
 Correction iterations
 ^^^^^^^^^^^^^^^^^^^^^
+
+A wedge uses the ``CTRL.iterations`` and ``THRESH.value`` that hold when the solver closes
+it, and a write of either during its solve takes effect with the next wedge.
 
 Iteration ``i`` (1 to ``CTRL.iterations + 1``) computes, for each reader:
 
@@ -400,9 +414,9 @@ synthesizers that the requirements do not give.
 Zone changes
 ~~~~~~~~~~~~
 
-Firmware writes ``FREQ`` and ``ZONE``. Either write marks the staged zone context
-(``zone``, ``rate``, ``freq_n``, ``freq_q``) pending, and ``STATUS.pending`` reads 1. The
-register file then
+Firmware writes ``FREQ``, ``ZONE`` and ``GAP``. Each write marks the staged context
+(``zone``, ``rate``, ``freq_n``, ``freq_q`` and ``GAP.quiet``) pending, and
+``STATUS.pending`` reads 1. The register file then
 
 1. raises the pause request to the sample domain,
 2. waits for the pause acknowledgement, which the sample side gives only with every gate
@@ -410,7 +424,8 @@ register file then
 3. copies the staged context into the applied context in one cycle, and so requests the
    rate,
 4. waits until the switch reports done for the applied rate,
-5. drops the pause request and waits for the acknowledgement to fall.
+5. drops the pause request and waits for the acknowledgement to fall. The wedge counter
+   copies the applied ``GAP.quiet`` as it leaves the pause.
 
 ``STATUS.pending`` clears in the last step. The read channel must start no wedge while
 ``STATUS.pending`` is 1; a field that starts while the sample side is paused is dropped and
