@@ -297,11 +297,11 @@ module sbd_solver (
         end
       end
 
-      // wedges keep being numbered while capture is held in reset, so the first result after
-      // the release is new whatever its distance from the last solved wedge
+      // wedges keep being numbered while capture is held in reset, so after the release every
+      // result is new whatever its distance from the last solved wedge, until a wedge sets it
       if (capture_reset) begin
         forget <= 1'b1;
-      end else if (|take) begin
+      end else if (finish || |discard_new) begin
         forget <= 1'b0;
       end
     end
