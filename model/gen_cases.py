@@ -25,6 +25,13 @@ BURST_STRIDE = 128
 ID, CTRL, STATUS, ZONE, FREQ = 0x0000, 0x0004, 0x0008, 0x000C, 0x0010
 ZONE_APPLIED, FREQ_APPLIED, TIMEOUT, THRESH, GAP, COUNTS, LOG = 0x0014, 0x0018, 0x001C, 0x0020, 0x0024, 0x0028, 0x002C
 
+# correlator timing at rate A, in ns
+CORE_NS = 0.8889
+TRAIN_TAKE = 2.0
+TRAIN_ACK = 3.0
+TRAIN_READ_SYNC = 5.0
+TRAIN_MARGIN = 2.0
+
 
 def make_universe(seed):
     rng = random.Random(seed)
@@ -54,6 +61,12 @@ class Context:
         return self.freq_n | self.freq_q << 16
 
 
+class Field:
+    def __init__(self, reader, burst, beats, first, context):
+        self.reader, self.burst, self.beats, self.first, self.context = reader, burst, list(beats), first, context
+        self.wedge = None
+
+
 class Scenario:
     def __init__(self, name, seed, universe):
         self.name = name
@@ -69,6 +82,9 @@ class Scenario:
         self.load_marker = None
         self.pairing = [model.Pairing() for _ in range(3)]
         self.collector = model.WedgeCollector()
+        self.counter = model.WedgeCounter()
+        self.capture = [model.CaptureUnit() for _ in range(3)]
+        self.train = None
         self.core_reset_state()
 
     def core_reset_state(self):
@@ -77,15 +93,20 @@ class Scenario:
         self.iterations = 3
         self.timeout = 1024
         self.thresh = 4
+        self.quiet = 32
         self.staged = Context()
         self.applied = Context()
-        self.wedge_number = 0
+        self.pending = False
+        self.settings_changes = 0
+        self.open_changes = None
         self.counts = [0, 0, 0, 0]
-        self.drops = [0, 0, 0]
         for pairing in self.pairing:
             pairing.reset()
             pairing.unpaired = 0
         self.collector.reset()
+        self.counter.reset()
+        for unit in self.capture:
+            unit.reset()
 
     # program lines
 
@@ -103,6 +124,9 @@ class Scenario:
             assert 0 <= value < 1 << width, (key, value)
             word |= value << low
         self.program.append(word)
+        # any other command may leave the read channel idle for a while
+        if op != OP_FIELDS:
+            self.counter.idle()
 
     # bus
 
@@ -112,17 +136,25 @@ class Scenario:
             self.apply_write(address, data, strobe)
 
     def apply_write(self, address, data, strobe):
+        settings = (self.iterations, self.thresh)
         if address == CTRL:
             value = model.merge_strobe(self.ctrl_word(), data, strobe)
             self.enable = value & 1
             self.capture_reset = value >> 1 & 1
             self.iterations = value >> 4 & 3
+            if self.capture_reset:
+                self.collector.forget()
         elif address == ZONE:
             value = model.merge_strobe(self.staged.zone_word(), data, strobe)
             self.staged.zone, self.staged.rate = value & 0x1F, value >> 8 & 1
+            self.pending = True
         elif address == FREQ:
             value = model.merge_strobe(self.staged.freq_word(), data, strobe)
             self.staged.freq_n, self.staged.freq_q = value & 0xFFFF, value >> 16
+            self.pending = True
+        elif address == GAP:
+            self.quiet = model.merge_strobe(self.quiet, data, strobe) & 0xFF
+            self.pending = True
         elif address == TIMEOUT:
             self.timeout = model.merge_strobe(self.timeout, data, strobe) & 0xFFFF
         elif address == THRESH:
@@ -131,6 +163,8 @@ class Scenario:
             self.clear_counts()
         elif 0x1000 <= address < 0x1400 or 0x4000 <= address < 0xA000:
             self.tables.write(address, data, strobe)
+        if (self.iterations, self.thresh) != settings:
+            self.settings_changes += 1
 
     def ctrl_word(self):
         return self.enable | self.capture_reset << 1 | self.iterations << 4
@@ -143,9 +177,11 @@ class Scenario:
         self.read(address, self.tables.read(address))
 
     def settle(self, next_wedge=False):
-        """Waits out STATUS.pending; the staged context is then applied."""
+        """Waits out STATUS.pending; the staged context and GAP.quiet then apply."""
         self.emit(OP_POLL, addr=STATUS, data=0, mask=1)
         self.applied = copy.copy(self.staged)
+        self.counter.quiet = self.quiet
+        self.pending = False
         if next_wedge:
             self.wedge()
         self.read(STATUS, self.applied.rate << 1 | 4, 0x7)
@@ -223,35 +259,54 @@ class Scenario:
     # wedges
 
     def wedge(self, lengths=((64, 64),) * 3, skews=None, gap_nq=8, gap_after=48, position=None,
-              scale=None, noise=3, lost=False, late=(), styles=(None,) * 3, clocked=True):
+              scale=None, noise=3, lost=False, late=(), styles=(None,) * 3, clocked=True, reuse=None):
+        """One wedge on every reader; reuse sends the bursts of the wedge whose samples start there."""
+        assert not (clocked and self.pending), "a wedge while STATUS.pending is 1"
         context = copy.copy(self.applied)
         self.zones_used.add(context.zone)
         skews = skews or [self.rng.randint(0, 3) for _ in range(3)]
         position = self.rng.randint(-30000, 30000) if position is None else position
         scale = self.rng.randint(25, 118) if scale is None else scale
-        base = len(self.samples)
+        bursts = []
+        if reuse is None:
+            base = len(self.samples)
+            for reader in range(3):
+                pair = self.reader_bursts(reader, lengths[reader], context, position, scale, noise, styles[reader])
+                for burst in pair:
+                    self.samples.extend(burst + [0] * (BURST_STRIDE - len(burst)))
+                bursts.append(pair)
+        else:
+            base = reuse
+            for reader in range(3):
+                bursts.append(tuple(self.samples[base + (2 * reader + burst) * BURST_STRIDE:][:lengths[reader][burst]]
+                                    for burst in (0, 1)))
+
         fields = []
         for reader in range(3):
-            bursts = self.reader_bursts(reader, lengths[reader], context, position, scale, noise, styles[reader])
-            for burst in bursts:
-                self.samples.extend(burst + [0] * (BURST_STRIDE - len(burst)))
-            fields.append(bursts)
+            n, q = lengths[reader]
+            if n:
+                fields.append(Field(reader, 0, bursts[reader][0], skews[reader], context))
+            if q:
+                fields.append(Field(reader, 1, bursts[reader][1], skews[reader] + n + gap_nq, context))
+        cycles = max([field.first + len(field.beats) for field in fields], default=0) + gap_after
+        if clocked:
+            self.number_fields(fields, cycles)
+        number = fields[0].wedge if fields and clocked else None
 
-        if clocked and any(n or q for n, q in lengths):
-            self.wedge_number = (self.wedge_number + 1) & 0xFF
         first_expect = len(self.expects)
-        # results of late readers reach the solver after a short timeout has closed the wedge
-        for group in ([r for r in range(3) if r not in late], list(late)):
-            if clocked and not (self.capture_reset or lost):
-                for reader in group:
-                    for burst in (0, 1):
-                        if lengths[reader][burst]:
-                            self.field(reader, burst, fields[reader][burst], context)
-            if self.timeout < 400:
-                self.expire()
+        if self.train is not None:
+            self.train_fields(fields, cycles)
+        else:
+            # results of late readers reach the solver after a short timeout has closed the wedge
+            for group in ([r for r in range(3) if r not in late], list(late)):
+                if clocked and not (self.capture_reset or lost):
+                    for field in fields:
+                        if field.reader in group:
+                            self.capture_field(field)
+                if self.timeout < 400:
+                    self.expire()
 
-        own = [i for i in range(first_expect, len(self.expects))
-               if self.expects[i][1] >> 32 & 0xFF == self.wedge_number]
+        own = [i for i in range(first_expect, len(self.expects)) if self.expects[i][1] >> 32 & 0xFF == number]
         word = OP_WEDGE << 120 | base << 100
         for reader in range(3):
             n, q = lengths[reader]
@@ -260,46 +315,150 @@ class Scenario:
         self.program.append(word)
         return own[0] if own else None
 
-    def fields(self, reader, burst, length, count=1, gap=1, after=0, dropped=False, new_wedge=False):
+    def fields(self, reader, burst, length, count=1, gap=1, after=0, dropped=False):
         """Fields of one reader alone; dropped ones must end while a hand-over is outstanding."""
+        assert not self.pending, "fields while STATUS.pending is 1"
         context = copy.copy(self.applied)
         beats = [self.rng.getrandbits(16) for _ in range(length)]
         self.emit(OP_FIELDS, base=len(self.samples), reader=reader, burst=burst, beats=length, fields=count,
                   gap=gap, after=after, rate=context.rate)
         self.samples.extend(beats)
-        if new_wedge:
-            self.wedge_number = (self.wedge_number + 1) & 0xFF
-        for _ in range(count):
-            if dropped:
-                self.drops[reader] += 1
-            else:
-                self.field(reader, burst, beats, context)
+        fields = [Field(reader, burst, beats, k * (gap + length) + gap, context) for k in range(count)]
+        cycles = count * (gap + length) + after
+        self.number_fields(fields, cycles)
+        if self.train is not None:
+            assert not dropped, "a train finds its own drops"
+            self.train_fields(fields, cycles)
+            return
+        for field in fields:
+            self.capture_field(field, outstanding=dropped)
 
-    def field(self, reader, burst, beats, context):
-        self.counts[2] += min(self.drops[reader], 15)
-        self.drops[reader] = 0
-        i_sum, q_sum = model.correlate_beats(beats, context.freq_q if burst else context.freq_n)
-        before = self.pairing[reader].unpaired
-        pair = self.pairing[reader].field(burst, self.wedge_number, i_sum, q_sum, context)
-        self.counts[0] += self.pairing[reader].unpaired - before
-        if pair is None or not self.enable:
+    def number_fields(self, fields, cycles):
+        """Runs the wedge counter over the gates of one command and numbers each field."""
+        firsts = {}
+        for field in fields:
+            firsts.setdefault(field.first, []).append(field)
+        for t in range(cycles):
+            gates = 0
+            for field in fields:
+                if field.first <= t < field.first + len(field.beats):
+                    gates |= 1 << field.reader
+            wedge = self.counter.cycle(gates)
+            for field in firsts.get(t, []):
+                field.wedge = wedge
+
+    def capture_field(self, field, outstanding=False):
+        """A field whose hand-over the correlator takes and reads before the next one ends."""
+        unit = self.capture[field.reader]
+        unit.start(field.burst, field.wedge)
+        record = unit.end(outstanding)
+        if record is None:
+            return
+        unit.take()
+        unit.read_done(field.burst, field.wedge)
+        self.take(field, record)
+
+    def take(self, field, record):
+        self.counts[2] += record["drops"]
+        i_sum, q_sum = model.correlate_beats(field.beats, field.context.freq_q if field.burst else field.context.freq_n)
+        pairing = self.pairing[field.reader]
+        before = pairing.unpaired
+        pair = pairing.field(field.burst, record["wedge"], i_sum, q_sum, field.context)
+        self.counts[0] += pairing.unpaired - before
+        if pair is None:
             return
         result = model.metric(pair["n_i"], pair["n_q"], pair["q_i"], pair["q_q"])
         result["zone"] = pair["context"].zone
+        if not self.enable:
+            self.collector.discard(pair["wedge"])
+            return
+        opened = self.collector.open
         stale = self.collector.stale
-        for closed in self.collector.add(reader, pair["wedge"], result):
+        for closed in self.collector.add(field.reader, pair["wedge"], result, (self.iterations, self.thresh)):
             self.solved(closed)
         self.counts[1] += self.collector.stale - stale
+        if self.collector.open is not None and self.collector.open != opened:
+            self.open_changes = self.settings_changes
+
+    # trains
+
+    def begin_train(self):
+        """Sample commands from here on run back to back, and their fields are captured in time order."""
+        assert self.applied.rate == 0 and not self.capture_reset
+        self.train = {"fields": [], "time": 0}
+
+    def train_fields(self, fields, cycles):
+        for field in fields:
+            field.first += self.train["time"]
+            self.train["fields"].append(field)
+        self.train["time"] += cycles
+
+    def end_train(self):
+        """Hand-overs of a train against estimates of the correlator's takes and reads, from an idle start.
+
+        At rate A a sample cycle is 1 ns. A field is taken 2 ns after it ends, or once the correlator has
+        started the last two groups of the field before it, at 4 samples a core cycle. The sample side sees
+        the acknowledgement 3 ns after the take, and the correlator reads one word every 2 core cycles from
+        the take on. A train whose outcome hangs on an estimate within its margin is refused."""
+        fields, self.train = self.train["fields"], None
+        takes = []
+        for reader in range(3):
+            unit = self.capture[reader]
+            events = []
+            for field in fields:
+                if field.reader == reader:
+                    events.append((field.first, 0, field))
+                    events.append((field.first + len(field.beats), 1, field))
+            events.sort(key=lambda event: (event[0], event[1]))
+            front_free = -1000.0
+            acknowledged = -1000.0
+            reads = []
+            uncertain = set()
+            for time, kind, field in events:
+                if kind == 0:
+                    for done, burst, wedge in list(reads):
+                        if done + TRAIN_READ_SYNC < time:
+                            unit.read_done(burst, wedge)
+                            reads.remove((done, burst, wedge))
+                        elif done - TRAIN_MARGIN <= time:
+                            uncertain.add(id(field))
+                    unit.start(field.burst, field.wedge)
+                    continue
+                outstanding = time < acknowledged
+                blocked = unit.open[2] and id(field) not in uncertain
+                if abs(time - acknowledged) <= TRAIN_MARGIN and not blocked:
+                    raise AssertionError(f"reader {reader}: a field ends {time - acknowledged:+.1f} ns from an acknowledgement")
+                if id(field) in uncertain and not outstanding:
+                    raise AssertionError(f"reader {reader}: a field starts too near the end of a read")
+                if not outstanding:
+                    unit.take()
+                record = unit.end()
+                if record is None:
+                    continue
+                take = max(time + TRAIN_TAKE, front_free)
+                words = (len(field.beats[:model.MAX_BEATS]) + 3) // 4
+                groups = (2 * len(field.beats[:model.MAX_BEATS]) + 3) // 4
+                acknowledged = take + TRAIN_ACK
+                front_free = take + groups * CORE_NS
+                reads.append((take + 2 * (words - 1) * CORE_NS, field.burst, field.wedge))
+                takes.append((take, reader, field, record))
+            for done, burst, wedge in reads:
+                unit.read_done(burst, wedge)
+            unit.take()
+        for _, _, field, record in sorted(takes, key=lambda item: (item[0], item[1])):
+            self.take(field, record)
 
     def expire(self):
+        if self.collector.open is not None:
+            assert self.open_changes == self.settings_changes, "settings changed while a wedge waits for its timeout"
         timeouts = self.collector.timeouts
-        for closed in self.collector.expire():
+        for closed in self.collector.expire((self.iterations, self.thresh)):
             self.solved(closed)
         self.counts[3] += self.collector.timeouts - timeouts
 
     def solved(self, closed):
-        wedge, zone, results = closed
-        outcome = model.solve(wedge, zone, results, self.tables, self.iterations, self.thresh, self.touched)
+        wedge, zone, results, (iterations, threshold) = closed
+        outcome = model.solve(wedge, zone, results, self.tables, iterations, threshold, self.touched)
         self.expects.append((model.record_mask(outcome["present"]), outcome["record"]))
 
     def wait_idle(self):
@@ -574,6 +733,7 @@ def case_tables(universe):
     s.read(GAP, 0x20)
     s.write(GAP, 0xFFFFFF00, 0xE)
     s.read(GAP, 0x20)
+    s.settle()
     s.set_ctrl(capture_reset=0)
     s.delay(30)
     for _ in range(2):
@@ -633,7 +793,7 @@ def case_drop_q(universe):
     for burst in (1, 0, 1, 1):
         s.fields(2, burst, 1, gap=12)
     s.fields(2, 1, 1, count=18, gap=1, after=60, dropped=True)
-    s.fields(2, 0, 1, after=48, new_wedge=True)
+    s.fields(2, 0, 1, after=48)
     s.wait_results()
     s.write(THRESH, 4)
     s.wedge()

@@ -55,6 +55,78 @@ def unpack_field(words, beat_count):
     return samples
 
 
+class WedgeCounter:
+    """Wedge numbering of the sample domain, one call of cycle() for each sample clock."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.wedge = 0
+        self.quiet_count = 255
+        self.quiet = 32
+        self.previous = 0
+        self.idle_unknown = False
+
+    def idle(self):
+        """Marks a stretch of low gates whose length is not known."""
+        assert self.previous == 0, "a gate stays high for an unknown time"
+        self.idle_unknown = True
+
+    def cycle(self, gates):
+        """Wedge number taken by a field whose first beat is in this cycle."""
+        rising = gates & ~self.previous
+        if rising:
+            reached = self.quiet_count >= self.quiet
+            assert reached or not self.idle_unknown, "the wedge number depends on an idle time of unknown length"
+            if reached:
+                self.wedge = (self.wedge + 1) & 0xFF
+        if gates:
+            self.quiet_count = 0
+            self.idle_unknown = False
+        elif self.quiet_count != 255:
+            self.quiet_count += 1
+        self.previous = gates
+        return self.wedge
+
+
+class CaptureUnit:
+    """Hand-over and drop rules of one capture unit's sample side."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.open = None
+        self.outstanding = False
+        self.held = set()
+        self.drops = 0
+
+    def start(self, burst, wedge, blocked=False):
+        """A field whose slot is still held by a handed-over field is dropped from its first beat."""
+        slot = (burst, wedge & 3)
+        self.open = (burst, wedge, blocked or slot in self.held)
+
+    def end(self, outstanding=False):
+        """Hand-over record of the field, or None when it is dropped."""
+        burst, wedge, dropped = self.open
+        self.open = None
+        if dropped or self.outstanding or outstanding:
+            self.drops += 1
+            return None
+        self.outstanding = True
+        self.held.add((burst, wedge & 3))
+        record = {"burst": burst, "wedge": wedge, "drops": min(self.drops, 15)}
+        self.drops = 0
+        return record
+
+    def take(self):
+        self.outstanding = False
+
+    def read_done(self, burst, wedge):
+        self.held.discard((burst, wedge & 3))
+
+
 # correlator
 
 def correlate(samples, freq):
@@ -282,6 +354,7 @@ class WedgeCollector:
 
     def __init__(self):
         self.last = 0
+        self.forgotten = False
         self.stale = 0
         self.timeouts = 0
         self.open = None
@@ -291,13 +364,25 @@ class WedgeCollector:
         self.__init__()
 
     def is_new(self, wedge):
-        return 1 <= (wedge - self.last) % 256 <= 127
+        return self.forgotten or 1 <= (wedge - self.last) % 256 <= 127
 
-    def add(self, reader, wedge, result):
-        """Returns the list of wedges closed by this result, each as (wedge, zone, results)."""
+    def forget(self):
+        """After a capture reset the next result taken is new whatever its wedge."""
+        self.forgotten = True
+
+    def discard(self, wedge):
+        """A result taken while the solver is disabled moves the last wedge on when it is new."""
+        if self.is_new(wedge):
+            self.last = wedge
+            self.forgotten = False
+
+    def add(self, reader, wedge, result, settings=None):
+        """Returns the list of wedges closed by this result, each as (wedge, zone, results, settings).
+
+        A wedge is solved with the iteration count and threshold in force when it closes."""
         closed = []
         if self.open is not None and wedge != self.open[0] and self.is_new(wedge):
-            closed.append(self.close())
+            closed.append(self.close(settings))
         if not self.is_new(wedge) or (self.open is not None and reader in self.slots):
             self.stale += 1
             return closed
@@ -306,22 +391,23 @@ class WedgeCollector:
             self.slots = {}
         self.slots[reader] = result
         if len(self.slots) == READERS:
-            closed.append(self.close())
+            closed.append(self.close(settings))
         return closed
 
-    def close(self):
+    def close(self, settings=None):
         wedge, zone = self.open
         slots = self.slots
         self.last = wedge
+        self.forgotten = False
         self.open = None
         self.slots = {}
-        return wedge, zone, slots
+        return wedge, zone, slots, settings
 
-    def expire(self):
+    def expire(self, settings=None):
         if self.open is None:
             return []
         self.timeouts += 1
-        return [self.close()]
+        return [self.close(settings)]
 
 
 RECORD_FIELDS = (

@@ -180,6 +180,71 @@ def test_wedge_collection():
     assert not collector.is_new(2 + 128)
 
 
+def test_disabled_results_move_the_last_wedge():
+    collector = model.WedgeCollector()
+    result = reader_result(0, 1)
+    assert collector.add(0, 1, result) == []
+    collector.expire()
+    for wedge in range(2, 142):
+        collector.discard(wedge & 0xFF)
+    collector.discard(100)
+    assert collector.last == 141
+    assert collector.add(0, 142, result) == []
+    assert collector.stale == 0
+
+
+def test_capture_reset_forgets_the_last_wedge():
+    collector = model.WedgeCollector()
+    result = reader_result(0, 1)
+    for reader in range(3):
+        closed = collector.add(reader, 1, result)
+    assert [c[0] for c in closed] == [1]
+    collector.forget()
+    assert collector.add(0, 142, result) == []
+    assert collector.add(1, 142, result) == []
+    closed = collector.add(2, 142, result, settings=(3, 0))
+    assert closed[0][0] == 142 and closed[0][3] == (3, 0)
+    assert collector.add(0, 142, result) == []
+    assert collector.stale == 1
+    assert not collector.is_new(20)
+
+
+# wedge counter and capture
+
+def test_wedge_counter_quiet_gap():
+    counter = model.WedgeCounter()
+    counter.quiet = 2
+    numbers = [counter.cycle(gates) for gates in (1, 0, 1, 0, 0, 1, 0, 0, 0, 4)]
+    assert numbers[0] == 1
+    assert numbers[2] == 1
+    assert numbers[5] == 2
+    assert numbers[9] == 3
+
+
+def test_wedge_counter_unknown_idle():
+    counter = model.WedgeCounter()
+    counter.cycle(1)
+    counter.cycle(0)
+    counter.idle()
+    with pytest.raises(AssertionError):
+        counter.cycle(1)
+
+
+def test_capture_slot_held_until_read():
+    unit = model.CaptureUnit()
+    unit.start(1, 5)
+    assert unit.end() == {"burst": 1, "wedge": 5, "drops": 0}
+    unit.take()
+    unit.start(1, 9)
+    assert unit.end() is None
+    unit.start(0, 9)
+    assert unit.end()["drops"] == 1
+    unit.take()
+    unit.read_done(1, 5)
+    unit.start(1, 9)
+    assert unit.end() is not None
+
+
 # comparison
 
 def test_comparison_catches_corruption():
@@ -204,7 +269,7 @@ def test_corrupted_expectation_fails():
 def test_drop_count_saturates_per_record():
     scenario = gen_cases.Scenario("drops", 1, model.Tables())
     scenario.fields(2, 1, 1, count=18, dropped=True)
-    assert scenario.drops[2] == 18
+    assert scenario.capture[2].drops == 18
     scenario.fields(2, 0, 1)
     assert scenario.counts[2] == 15
-    assert scenario.drops[2] == 0
+    assert scenario.capture[2].drops == 0
