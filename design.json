@@ -81,7 +81,8 @@
       "+test=zones",
       "+test=zone_rate",
       "+test=missed_wedge",
-      "+test=shared"
+      "+test=shared",
+      "+test=slot_conflict"
     ]
   },
   "spec": "doc/plan.rst",

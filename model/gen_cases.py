@@ -85,6 +85,7 @@ class Scenario:
         self.counter = model.WedgeCounter()
         self.capture = [model.CaptureUnit() for _ in range(3)]
         self.train = None
+        self.queued = 0
         self.core_reset_state()
 
     def core_reset_state(self):
@@ -127,6 +128,10 @@ class Scenario:
         # any other command may leave the read channel idle for a while
         if op != OP_FIELDS:
             self.counter.idle()
+        if op == OP_WAIT_IDLE:
+            self.queued = 0
+        elif op == OP_FIELDS:
+            self.queued += 1
 
     # bus
 
@@ -155,6 +160,8 @@ class Scenario:
         elif address == GAP:
             self.quiet = model.merge_strobe(self.quiet, data, strobe) & 0xFF
             self.pending = True
+        if self.pending:
+            assert self.queued <= 1, "a pause requested while wedges wait to start"
         elif address == TIMEOUT:
             self.timeout = model.merge_strobe(self.timeout, data, strobe) & 0xFFFF
         elif address == THRESH:
@@ -313,6 +320,7 @@ class Scenario:
             word |= (n << 11 | q << 4 | skews[reader]) << (82 - 18 * reader)
         word |= gap_nq << 40 | gap_after << 32 | context.rate << 31 | (own[0] if own else NO_EXPECT)
         self.program.append(word)
+        self.queued += 1
         return own[0] if own else None
 
     def fields(self, reader, burst, length, count=1, gap=1, after=0, dropped=False):
@@ -992,8 +1000,72 @@ def case_shared(universe):
     return s
 
 
+def set_quiet(s, cycles):
+    s.wait_idle()
+    s.write(GAP, cycles)
+    s.settle()
+    s.read(GAP, cycles)
+
+
+def case_slot_conflict(universe):
+    s = Scenario("slot_conflict", 909, universe)
+    context = standard_context(s.rng, 16)
+    bring_up(s, context)
+    s.wedge()
+    s.wait_results()
+
+    # wedge w+4 takes the slots of wedge w while the burst Q of w waits for the correlator
+    set_quiet(s, 2)
+    s.begin_train()
+    s.wedge(lengths=((64, 8),) * 3, skews=[0, 0, 0], gap_nq=1, gap_after=2)
+    for step in range(4):
+        s.wedge(lengths=((1, 1),) * 3, skews=[0, 0, 0], gap_nq=1, gap_after=2 if step < 3 else 48)
+    s.end_train()
+    set_quiet(s, 32)
+    s.wedge()
+    s.wait_results()
+    s.check_counts()
+    s.log_check(2)
+
+    # within one wedge of reader 1 the second N and Q find their slots held
+    s.begin_train()
+    for burst, length, after in ((0, 64, 0), (1, 8, 0), (0, 1, 0), (1, 1, 48)):
+        s.fields(1, burst, length, after=after)
+    s.end_train()
+    s.wait_results()
+    s.wedge()
+    s.wait_results()
+    s.check_counts()
+    s.log_check(2)
+
+    # burst N of w+4 starts while N of w is still read and ends after every hand-over is taken, so only
+    # its slot drops it; its burst Q then finds no N
+    set_quiet(s, 2)
+    s.begin_train()
+    s.wedge(lengths=((64, 8),) * 3, skews=[0, 0, 0], gap_nq=1, gap_after=2)
+    for _ in range(3):
+        s.wedge(lengths=((1, 0),) * 3, skews=[0, 0, 0], gap_after=2)
+    s.wedge(lengths=((24, 8),) * 3, skews=[0, 0, 0], gap_nq=1, gap_after=48)
+    s.end_train()
+
+    # the same for burst Q of w+4 against the waiting Q of w
+    s.begin_train()
+    s.wedge(lengths=((64, 8),) * 3, skews=[0, 0, 0], gap_nq=1, gap_after=2)
+    for _ in range(3):
+        s.wedge(lengths=((1, 0),) * 3, skews=[0, 0, 0], gap_after=2)
+    s.wedge(lengths=((1, 20),) * 3, skews=[0, 0, 0], gap_nq=1, gap_after=48)
+    s.end_train()
+    set_quiet(s, 32)
+    s.wedge()
+    s.wait_results()
+    s.check_counts()
+    s.log_check(3)
+    s.end()
+    return s
+
+
 CASE_BUILDERS = [case_workload, case_resets, case_tables, case_drop_q, case_zones, case_zone_rate, case_missed_wedge,
-                 case_shared]
+                 case_shared, case_slot_conflict]
 
 
 def main():
