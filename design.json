@@ -82,7 +82,10 @@
       "+test=zone_rate",
       "+test=missed_wedge",
       "+test=shared",
-      "+test=slot_conflict"
+      "+test=slot_conflict",
+      "+test=long_pause",
+      "+test=solve_settings",
+      "+test=withdrawn_write"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,6 +12,7 @@ module mondulkiri_sbd_tb;
   localparam logic [7:0] OP_DELAY = 8'h07, OP_LOG_CHECK = 8'h08, OP_FIGURE = 8'h09;
   localparam logic [7:0] OP_CORE_RESET = 8'h0A, OP_BUS_RESET = 8'h0B, OP_HELD_RESPONSE = 8'h0C;
   localparam logic [7:0] OP_FIELDS = 8'h0D, OP_SCAN = 8'h0E, OP_AFE_B = 8'h0F, OP_LOG_FOLLOW = 8'h10;
+  localparam logic [7:0] OP_WITHDRAWN = 8'h11;
 
   localparam logic [15:0] ADDR_ID = 16'h0000, ADDR_LOG = 16'h002C;
   localparam logic [1:0] RESP_OKAY = 2'b00, RESP_SLVERR = 2'b10;
@@ -486,6 +487,69 @@ module mondulkiri_sbd_tb;
     bready = 0;
   endtask
 
+  // the slave raises awready and wready, and before the next edge the bus reset falls and the master,
+  // reset with it, drops its valids. no transfer took place, so the target keeps its old value. with
+  // after_read the write waits behind a read of the same address
+  task automatic withdrawn_write_test(input logic [15:0] address, input logic [31:0] data,
+                                      input logic [31:0] old_data, input bit after_read);
+    int guard = 0;
+    bit read_done = !after_read;
+    if (after_read) begin
+      araddr = address;
+      arvalid = 1;
+      rready = 1;
+      while (arvalid) begin
+        bit ar_take;
+        before_edge();
+        ar_take = arvalid && arready;
+        bus_step();
+        if (ar_take) arvalid = 0;
+        if (++guard > 2000) abort("read ahead of the withdrawn write never taken");
+      end
+    end
+    awaddr = address;
+    wdata = data;
+    wstrb = 4'hF;
+    awvalid = 1;
+    wvalid = 1;
+    bready = 1;
+    while (awready !== 1'b1) begin
+      bit r_take;
+      before_edge();
+      r_take = rvalid && rready;
+      if (r_take && (rresp !== RESP_OKAY || rdata !== old_data))
+        fail($sformatf("read of %04h ahead of the withdrawn write: %08h response %0d", address, rdata, rresp));
+      bus_step();
+      if (r_take) begin
+        rready = 0;
+        read_done = 1;
+      end
+      if (++guard > 2000) abort("withdrawn write never sees awready");
+    end
+    if (!read_done) fail("write readies ahead of the read the write waited behind");
+    if (wready !== 1'b1) fail("awready without wready");
+
+    aclk_rst_n = 0;
+    awvalid = 0;
+    wvalid = 0;
+    bready = 0;
+    for (int count = 0; count < 8; count++) begin
+      before_edge();
+      if (count >= 3 && (awready !== 1'b0 || wready !== 1'b0 || bvalid !== 1'b0))
+        fail("bus outputs high through the bus reset");
+      bus_step();
+    end
+    aclk_rst_n = 1;
+    bready = 1;
+    check_read(address, old_data, 32'hFFFF_FFFF, RESP_OKAY);
+    for (int count = 0; count < 8; count++) begin
+      before_edge();
+      if (bvalid !== 1'b0) fail("write response after the bus reset");
+      bus_step();
+    end
+    bready = 0;
+  endtask
+
   task automatic pulse_core_reset();
     core_rst_n = 0;
     for (int count = 0; count < 40; count++) begin
@@ -663,6 +727,7 @@ module mondulkiri_sbd_tb;
         OP_FIGURE: figure(int'(command[119:112]), int'(command[111:104]), int'(command[31:16]), int'(command[15:0]));
         OP_CORE_RESET: core_reset_test(address, data, mask);
         OP_BUS_RESET: bus_reset_test(address, data, command[68]);
+        OP_WITHDRAWN: withdrawn_write_test(address, data, mask, command[36]);
         OP_HELD_RESPONSE: held_response_test(address, data);
         OP_SCAN: scan_test(int'(command[31:0]));
         OP_AFE_B: afe_b_stopped = command[0];
