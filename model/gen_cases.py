@@ -299,6 +299,8 @@ class Scenario:
                 fields.append(Field(reader, 0, bursts[reader][0], skews[reader], context))
             if q:
                 fields.append(Field(reader, 1, bursts[reader][1], skews[reader] + n + gap_nq, context))
+            # outside a train burst Q must end after the hand-over of burst N is acknowledged
+            assert self.train is not None or not (n and q) or gap_nq + q > TRAIN_TAKE + TRAIN_ACK + TRAIN_MARGIN
         cycles = max([field.first + len(field.beats) for field in fields], default=0) + gap_after
         if clocked:
             self.number_fields(fields, cycles)
@@ -432,7 +434,7 @@ class Scenario:
                         if done + TRAIN_READ_SYNC < time:
                             unit.read_done(burst, wedge)
                             reads.remove((done, burst, wedge))
-                        elif done - TRAIN_MARGIN <= time:
+                        elif done - TRAIN_MARGIN <= time and (burst, wedge & 3) == (field.burst, field.wedge & 3):
                             uncertain.add(id(field))
                     unit.start(field.burst, field.wedge)
                     continue
@@ -1074,16 +1076,20 @@ def short_wedges(s, count, lengths=((1, 1),) * 3):
     for step in range(count):
         if step % 40 == 0:
             s.wait_idle()
-        s.wedge(lengths=lengths, skews=[0, 0, 0], gap_nq=1, gap_after=34, reuse=base if step else None)
+        s.wedge(lengths=lengths, skews=[0, 0, 0], gap_after=34, reuse=base if step else None)
     s.wait_idle()
 
 
 def repeat_reader0(s):
     """Reader 0 sends the bursts of the wedge just sent again, within its quiet gap."""
-    s.wedge(gap_after=4)
+    s.begin_train()
+    s.wedge(skews=[0, 0, 0], gap_after=4)
     s.fields(0, 0, 16, gap=2)
-    s.fields(0, 1, 16, gap=2, after=48)
+    s.fields(0, 1, 16, gap=20, after=48)
+    s.end_train()
     s.wait_results()
+    # the repeat's result comes after the wedge's, and gives no result of its own
+    s.delay(200)
 
 
 def case_long_pause(universe):
@@ -1120,6 +1126,7 @@ def case_long_pause(universe):
     s.set_ctrl(enable=1)
     s.wedge()
     s.wait_results()
+    s.delay(200)
     s.check_counts()
     s.set_ctrl(capture_reset=1)
     s.wait_idle()
