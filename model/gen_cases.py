@@ -1080,10 +1080,10 @@ def short_wedges(s, count, lengths=((1, 1),) * 3):
     s.wait_idle()
 
 
-def repeat_reader0(s):
+def repeat_reader0(s, skews):
     """Reader 0 sends the bursts of the wedge just sent again, within its quiet gap."""
     s.begin_train()
-    s.wedge(skews=[0, 0, 0], gap_after=4)
+    s.wedge(skews=skews, gap_after=4)
     s.fields(0, 0, 16, gap=2)
     s.fields(0, 1, 16, gap=20, after=48)
     s.end_train()
@@ -1105,7 +1105,7 @@ def case_long_pause(universe):
     s.wait_results()
     s.read(STATUS, s.collector.last << 8, 0xFF00)
     s.set_ctrl(enable=1)
-    repeat_reader0(s)
+    repeat_reader0(s, [2, 0, 1])
     s.check_counts()
 
     # a capture reset forgets the last wedge until the next result is taken
@@ -1113,7 +1113,7 @@ def case_long_pause(universe):
     short_wedges(s, 140)
     s.set_ctrl(capture_reset=0)
     s.delay(30)
-    repeat_reader0(s)
+    repeat_reader0(s, [0, 0, 3])
     s.read(STATUS, s.collector.last << 8, 0xFF00)
     s.check_counts()
 
