@@ -102,10 +102,9 @@ class CaptureUnit:
         self.held = set()
         self.drops = 0
 
-    def start(self, burst, wedge, blocked=False):
+    def start(self, burst, wedge):
         """A field whose slot is still held by a handed-over field is dropped from its first beat."""
-        slot = (burst, wedge & 3)
-        self.open = (burst, wedge, blocked or slot in self.held)
+        self.open = (burst, wedge, (burst, wedge & 3) in self.held)
 
     def end(self, outstanding=False):
         """Hand-over record of the field, or None when it is dropped."""
@@ -367,7 +366,7 @@ class WedgeCollector:
         return self.forgotten or 1 <= (wedge - self.last) % 256 <= 127
 
     def forget(self):
-        """After a capture reset the next result taken is new whatever its wedge."""
+        """A capture reset forgets the last wedge, so every result is new until a solve or a discard sets it."""
         self.forgotten = True
 
     def discard(self, wedge):
