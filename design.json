@@ -81,7 +81,11 @@
       "+test=zones",
       "+test=zone_rate",
       "+test=missed_wedge",
-      "+test=shared"
+      "+test=shared",
+      "+test=slot_conflict",
+      "+test=long_pause",
+      "+test=solve_settings",
+      "+test=withdrawn_write"
     ]
   },
   "spec": "doc/plan.rst",
