@@ -855,8 +855,12 @@ register that the constraints' helper chooses on the edited tree; the twelfth ru
 (32.6 and 31.6 ps), but its shift balance of the ``aclk`` tree oscillated by one routed step
 (about 23 ps against a dead band of 11 ps) and timed the new nets on the long scan feed
 without wire, so sign-off read that tree 34 ps later than the ECO (scan_clk insertion
-369.6 ps) and shift hold missed by 3.0 ps. The balance needs a dead band wider than half a
-routed step and the new nets' wire estimated before it times them.
+369.6 ps) and shift hold missed by 3.0 ps. OpenSTA keeps an extracted net's old wire for
+the pins that stay on it, and gives a pin that joins it, and every new net, no wire. The ECO
+therefore times each net whose pins differ from the routed database's on the placement
+estimate, with the tree stage's clock wire, and every other net on its extracted wire, and
+it does so again after each tree edit and before the hold repair. A balance step that
+carries a tree's gap past zero ends the balance, and is undone where the gap grew.
 
 The same estimate misplaces the taps against each other: the seventh run's tree stage gave
 delay buffers to taps 0, 1, 2 and 5, and extracted, taps 5 and 2 were the latest (tap means

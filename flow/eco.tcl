@@ -51,6 +51,40 @@ proc net_connections {net} {
   }
   return [lsort $ends]
 }
+# edited nets on the placement estimate
+# OpenSTA times a pin that joins an extracted net, and every new net, with no wire: in the thirteenth run the
+# aclk tree read 335.7 ps here in shift after its scan-input buffers were moved, and 369.6 ps at sign-off.
+# Each net whose pins differ from the routed database's gets the placement estimate, with the tree stage's
+# clock wire, and the others keep their extracted wire. The repairs below estimate the nets that they change
+# in the same way.
+set_wire_rc -clock -layers $::env(CLOCK_TREE_LAYERS)
+est::set_parasitics_src placement
+proc connection_pins {connections} {
+  return [lsort [lmap end $connections {lindex $end 0}]]
+}
+set file [open $out/5_3_eco_nets.txt]
+set extracted_pins {}
+foreach line [split [string trim [read $file]] \n] {
+  dict set extracted_pins [lindex $line 0] [connection_pins [lindex $line 1]]
+}
+close $file
+proc estimate_edited_nets {} {
+  global block extracted_pins
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [connection_pins [net_connections $net]]
+    if {[dict exists $extracted_pins $name] && [dict get $extracted_pins $name] eq $pins} continue
+    est::estimate_parasitic_net [sta::find_net $name]
+    dict set extracted_pins $name $pins
+    incr count
+  }
+  sta::delays_invalid
+  return $count
+}
+puts "ECO: [estimate_edited_nets] nets changed by the tree edits on the placement estimate"
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getPlacementStatus]
@@ -150,6 +184,8 @@ for {set i 0} {$i < abs($steps)} {incr i} {
   incr changed
 }
 
+puts "ECO: [estimate_edited_nets] edited nets on the placement estimate"
+
 # scan_clk straight into the core_clk test mux
 # In shift the core_clk tree is reached through the scan_clk root buffer (flow/trunk.tcl), which also drives
 # the long feed to the aclk and sample test muxes: in the seventh run the core_clk mux's scan input saw the
@@ -164,6 +200,7 @@ if {$::env(ECO_MODE) eq "scan_shift"} {
     $core_scan_input connect $port_net
     puts "ECO: u_core_test_mux/u_mux/B1 on the scan_clk port's net"
     incr changed
+    puts "ECO: [estimate_edited_nets] edited nets on the placement estimate"
   }
 }
 
@@ -185,35 +222,64 @@ if {$::env(ECO_MODE) eq "scan_shift"} {
     }
     return [expr {$total / $count}]
   }
+  # takes out the delay buffer that drives a test mux's scan input
+  proc remove_scan_delay {pin prefix} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match ${prefix}_* [$driver getName]]} {
+      return 0
+    }
+    set input [[$driver findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $iterm connect $input
+    return 1
+  }
   foreach {tree anchor mux prefix} {aclk u_axi_slave/* u_aclk_test_mux scan_aclk_delay
                                      sample u_wedge_count/* u_sample_test_mux scan_sample_delay} {
     set pin [get_pins $mux/u_mux/B1]
     set xy [lmap value [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] \
       {expr {$value / double([$block getDbUnitsPerMicron])}}]
+    # A step is taken while the gap exceeds half a step. A routed step (up to 23.3 ps) can exceed the
+    # estimate, so a step that carries the gap past zero ends the balance, and is undone where it left the
+    # tree further off than before.
+    set last_gap ""
+    set last_step ""
     for {set i 0} {$i < 10} {incr i} {
       set gap [expr {[mean_all] - [trunk_mean_latency $anchor]}]
       puts [format "ECO: %s registers %.1f ps ahead of the mean of all registers in shift" $tree $gap]
+      if {$last_step ne "" && ($gap > 0) != ($last_gap > 0)} {
+        if {abs($gap) > abs($last_gap)} {
+          if {$last_step eq "in"} {
+            remove_scan_delay $pin $prefix
+          } else {
+            insert_buffer -load_pins $pin -buffer_cell $::env(ACLK_DELAY_BUFFER) -location $xy \
+              -buffer_name ${prefix}_eco_$i -net_name ${prefix}_eco_net_$i
+          }
+          estimate_edited_nets
+          puts [format "ECO: the last %s step undone, %.1f ps ahead" $tree \
+            [expr {[mean_all] - [trunk_mean_latency $anchor]}]]
+        }
+        break
+      }
       if {$gap > $::env(ECO_BALANCE_STEP_PS) / 2.0} {
         insert_buffer -load_pins $pin -buffer_cell $::env(ACLK_DELAY_BUFFER) -location $xy \
           -buffer_name ${prefix}_eco_$i -net_name ${prefix}_eco_net_$i
-        incr changed
+        set last_step in
       } elseif {$gap < -$::env(ECO_BALANCE_STEP_PS) / 2.0} {
-        set iterm [sta::sta_to_db_pin $pin]
-        set net [$iterm getNet]
-        set driver [[$net getFirstOutput] getInst]
-        if {![string match ${prefix}_* [$driver getName]]} {
+        if {![remove_scan_delay $pin $prefix]} {
           puts "ECO: no $tree delay buffer left to take out"
           break
         }
-        set input [[$driver findITerm A] getNet]
-        $iterm disconnect
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        $iterm connect $input
-        incr changed
+        set last_step out
       } else {
         break
       }
+      incr changed
+      set last_gap $gap
+      estimate_edited_nets
     }
     # insertion: the latest scan_clk sink below the mux is brought within ECO_TREE_TARGET_PS by taking delay
     # buffers out, while the tree stays within ECO_TREE_SKEW_PS of the other registers' latest arrival. In the
@@ -253,18 +319,11 @@ if {$::env(ECO_MODE) eq "scan_shift"} {
         puts "ECO: a $tree delay step out would spread scan_clk beyond $::env(ECO_TREE_SKEW_PS) ps; kept"
         break
       }
-      set iterm [sta::sta_to_db_pin $pin]
-      set net [$iterm getNet]
-      set driver [[$net getFirstOutput] getInst]
-      if {![string match ${prefix}_* [$driver getName]]} {
+      if {![remove_scan_delay $pin $prefix]} {
         puts "ECO: no $tree delay buffer left to take out for insertion"
         break
       }
-      set input [[$driver findITerm A] getNet]
-      $iterm disconnect
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      $iterm connect $input
+      estimate_edited_nets
       incr changed
       puts "ECO: one $tree delay step taken out for insertion"
     }
@@ -295,6 +354,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [sta::max_slew_violation_count] pins over their slew limit after repair; resized: $resized"
 
+puts "ECO: [estimate_edited_nets] edited nets on the placement estimate"
 set hold_ps [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "ECO %s: worst hold %.1f ps, setup %.1f ps on the routed parasitics (margin %s ps)" \
   $::env(ECO_MODE) $hold_ps [expr {[sta::worst_slack_cmd max] * 1e12}] $::env(ECO_HOLD_MARGIN_PS)]
