@@ -118,6 +118,7 @@ class Scenario:
             "kind": (112, 8), "repeats": (104, 8), "first": (16, 16), "second": (0, 16),
             "base": (100, 20), "reader": (98, 2), "burst": (97, 1), "beats": (90, 7), "fields": (82, 8),
             "gap": (74, 8), "after": (66, 8), "rate": (31, 1), "after_read": (36, 1),
+            "after_write": (36, 1), "read": (37, 1),
         }
         word = op << 120
         for key, value in fields.items():
@@ -182,6 +183,12 @@ class Scenario:
     def withdrawn_write(self, address, data, old, after_read=False):
         """A write that the bus reset withdraws after the slave's readies rose; the target keeps old."""
         self.emit(OP_WITHDRAWN, addr=address, data=data, mask=old, after_read=int(after_read))
+
+    def withdrawn_read(self, address, data=0, after_write=False):
+        """A read that the bus reset withdraws after arready rose; with after_write it waits behind a write of data."""
+        self.emit(OP_WITHDRAWN, addr=address, data=data, after_write=int(after_write), read=1)
+        if after_write:
+            self.apply_write(address, data, 0xF)
 
     def read_table(self, address):
         self.must_load.add(address)
@@ -1108,6 +1115,16 @@ def case_long_pause(universe):
     repeat_reader0(s, [2, 0, 1])
     s.check_counts()
 
+    # the same with results of reader 1 alone and then of reader 2 alone, reader 0 sending nothing
+    s.set_ctrl(enable=0)
+    for reader in (1, 2):
+        short_wedges(s, 70, lengths=tuple((1, 1) if r == reader else (0, 0) for r in range(3)))
+        s.wait_results()
+        s.read(STATUS, s.collector.last << 8, 0xFF00)
+    s.set_ctrl(enable=1)
+    repeat_reader0(s, [1, 2, 0])
+    s.check_counts()
+
     # a capture reset forgets the last wedge until the next result is taken
     s.set_ctrl(capture_reset=1)
     short_wedges(s, 140)
@@ -1196,10 +1213,19 @@ def case_withdrawn_write(universe):
         s.withdrawn_write(CTRL, 0x00000002, s.ctrl_word(), after_read)
         s.read(CTRL, s.ctrl_word())
 
+    # reads withdrawn the same way give no response
+    for address in entries:
+        s.withdrawn_read(address, s.rng.getrandbits(32), after_write=True)
+        s.read_table(address)
+    for address in entries + [ID, STATUS, COUNTS, LOG, 0x2000]:
+        s.withdrawn_read(address)
+
     # the bus still takes writes, and the block still solves wedges
     for address in entries:
         s.write(address, s.rng.getrandbits(32))
         s.read_table(address)
+    s.write(THRESH, 6)
+    s.read(THRESH, 6)
     for _ in range(2):
         s.wedge()
     s.wait_results()

@@ -550,6 +550,72 @@ module mondulkiri_sbd_tb;
     bready = 0;
   endtask
 
+  // the slave raises arready, and before the next edge the bus reset falls and the master, reset with
+  // it, drops arvalid. no transfer took place, so no response follows. with after_write the read waits
+  // behind a write of data to the same address
+  task automatic withdrawn_read_test(input logic [15:0] address, input logic [31:0] data, input bit after_write);
+    int guard = 0;
+    bit write_done = !after_write;
+    if (after_write) begin
+      awaddr = address;
+      wdata = data;
+      wstrb = 4'hF;
+      awvalid = 1;
+      wvalid = 1;
+      bready = 1;
+      while (awvalid || wvalid) begin
+        bit aw_take, w_take;
+        before_edge();
+        aw_take = awvalid && awready;
+        w_take = wvalid && wready;
+        bus_step();
+        if (aw_take) awvalid = 0;
+        if (w_take) wvalid = 0;
+        if (++guard > 2000) abort("write ahead of the withdrawn read never taken");
+      end
+    end
+    araddr = address;
+    arvalid = 1;
+    rready = 1;
+    while (arready !== 1'b1) begin
+      bit b_take;
+      before_edge();
+      b_take = bvalid && bready;
+      if (b_take && bresp !== RESP_OKAY)
+        fail($sformatf("write of %04h ahead of the withdrawn read: response %0d", address, bresp));
+      if (rvalid !== 1'b0) fail("read answered before it was taken");
+      bus_step();
+      if (b_take) begin
+        bready = 0;
+        write_done = 1;
+      end
+      if (++guard > 2000) abort("withdrawn read never sees arready");
+    end
+    if (!write_done) fail("read ready ahead of the write the read waited behind");
+
+    aclk_rst_n = 0;
+    arvalid = 0;
+    rready = 0;
+    bready = 0;
+    for (int count = 0; count < 8; count++) begin
+      before_edge();
+      if (count >= 3 && (arready !== 1'b0 || rvalid !== 1'b0 || awready !== 1'b0 || wready !== 1'b0
+                         || bvalid !== 1'b0))
+        fail("bus outputs high through the bus reset");
+      bus_step();
+    end
+    aclk_rst_n = 1;
+    rready = 1;
+    bready = 1;
+    for (int count = 0; count < 12; count++) begin
+      before_edge();
+      if (rvalid !== 1'b0 || bvalid !== 1'b0) fail("response after the bus reset");
+      bus_step();
+    end
+    rready = 0;
+    bready = 0;
+  endtask
+
   task automatic pulse_core_reset();
     core_rst_n = 0;
     for (int count = 0; count < 40; count++) begin
@@ -727,7 +793,10 @@ module mondulkiri_sbd_tb;
         OP_FIGURE: figure(int'(command[119:112]), int'(command[111:104]), int'(command[31:16]), int'(command[15:0]));
         OP_CORE_RESET: core_reset_test(address, data, mask);
         OP_BUS_RESET: bus_reset_test(address, data, command[68]);
-        OP_WITHDRAWN: withdrawn_write_test(address, data, mask, command[36]);
+        OP_WITHDRAWN: begin
+          if (command[37]) withdrawn_read_test(address, data, command[36]);
+          else withdrawn_write_test(address, data, mask, command[36]);
+        end
         OP_HELD_RESPONSE: held_response_test(address, data);
         OP_SCAN: scan_test(int'(command[31:0]));
         OP_AFE_B: afe_b_stopped = command[0];
