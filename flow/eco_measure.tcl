@@ -176,8 +176,9 @@ proc restore_tree_buffer {record} {
   lassign $record name master location orient status input_name output_name loads
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation {*}$location
+  # the orientation goes first, since setOrient moves a flipped cell's origin by its height
   $inst setOrient $orient
+  $inst setLocation {*}$location
   $inst setPlacementStatus $status
   set output [odb::dbNet_create $block $output_name]
   $output setSigType CLOCK
