@@ -32,8 +32,11 @@ export ABC_DRIVER_CELL := BUFx2_ASAP7_75t_L
 export ABC_LOAD_FF     := 3.898
 
 # floorplan
+# The outline is frozen with the RTL at 53% starting utilization (375.84 x 101.52 um die), so the
+# core keeps its size when the cell count moves; the floorplan check holds the utilization within a point.
 export CORE_UTILIZATION := 0.53
-export CORE_ASPECT      := 4.0
+export CORE_WIDTH       := 367.2
+export CORE_HEIGHT      := 92.88
 export DIE_MARGIN       := 4.32
 export PLACE_SITE       := asap7sc7p5t
 export MACRO_HALO       := 2.16

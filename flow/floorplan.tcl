@@ -10,7 +10,7 @@ foreach lib $::env(SLOW_LIBS) {
 read_verilog $out/1_synth.v
 link_design $::env(DESIGN_NAME)
 
-# core from the synthesized cell area and the macros at the starting utilization
+# frozen core, and the starting utilization that it gives
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -24,13 +24,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-
-# Height snaps to 2.16 um (8 rows, 45 M4 tracks) so that macros flush with either edge keep their pins on track.
-set height [expr {ceil(sqrt($core_area / $::env(CORE_ASPECT)) / 2.16) * 2.16}]
-set width [expr {ceil($core_area / $height / 0.432) * 0.432}]
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
 set margin $::env(DIE_MARGIN)
-puts [format "core %.3f x %.3f um: cells %.1f um2, macros %.1f um2" $width $height $cell_area $macro_area]
+puts [format "core %.3f x %.3f um: cells %.1f um2, macros %.1f um2, utilization %.1f%%" $width $height \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
