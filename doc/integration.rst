@@ -12,10 +12,9 @@ edges and on M4 at the west edge, at a pitch of 0.384 um. Offsets in these notes
 the die's south-west corner to the centre of the pin. The port list and the behaviour at
 the ports are given in the Mondulkiri-SBD interface.
 
-Figures from a layout in these notes come from the routed database
-``/var/cache/mondulkiri_runA/flow/6_final.odb``, which the flow of commit ``f66fbf8``
-built, read by ``make handoff`` and ``make abstract-check`` of this revision with
-``HANDOFF_DB`` set to that database.
+Figures from a layout in these notes come from the fourteenth run's final database
+(``make signoff`` on a fresh clone, ``runs/2026-12-25-fourteenth-run.rst``), read by
+``make handoff`` and ``make abstract-check`` of the same revision.
 
 Hand-off views
 --------------
@@ -139,29 +138,29 @@ the pin's driver.
      - Registers
    * - ``core_clk``
      - ``func_a``
-     - 286.9 (260.2 to 306.9)
-     - 204.3 (185.0 to 227.7)
-     - 5,655
+     - 319.9 (296.2 to 349.6)
+     - 225.2 (207.4 to 266.3)
+     - 5,685
    * - ``aclk``
      - ``func_a``
-     - 267.6 (264.0 to 270.2)
-     - 187.4 (185.4 to 189.6)
+     - 328.6 (325.2 to 333.0)
+     - 221.8 (220.5 to 226.9)
      - 99
    * - ``afe_a``
      - ``func_a``
-     - 225.8 (220.0 to 271.5)
-     - 146.2 (141.1 to 167.4)
-     - 379
+     - 224.7 (218.7 to 272.0)
+     - 146.1 (141.8 to 167.8)
+     - 420
    * - ``afe_b``
      - ``func_b``
-     - 223.7 (51.0 to 235.7)
-     - 144.8 (36.0 to 155.6)
-     - 379
+     - 222.4 (51.6 to 232.0)
+     - 144.3 (36.5 to 152.2)
+     - 420
    * - ``scan_clk``
      - ``scan_shift``
-     - 287.1 (259.2 to 312.4)
-     - 203.6 (184.3 to 227.0)
-     - 6,128
+     - 318.2 (295.0 to 348.7)
+     - 223.2 (199.0 to 265.7)
+     - 6,199
 
 Resets
 ------
@@ -406,64 +405,64 @@ with the flat block. A negative figure means that the abstract reads less slack.
      - scan_shift, slow / fast (ps)
    * - ``rc_*`` inputs
      - hold
-     - +29.8 / +16.8
-     - +30.5 / +16.7
-     - +32.4 / +19.3
+     - +28.8 / +16.2
+     - +29.8 / +16.2
+     - +31.5 / +18.5
    * - ``rc_*`` inputs
      - setup
-     - +34.2 / +18.0
-     - +33.2 / +18.0
-     - +38.0 / +21.0
+     - +33.9 / +17.7
+     - +32.7 / +17.4
+     - +37.6 / +20.5
    * - ``res_*`` outputs
      - hold
-     - +21.9 / +12.0
-     - +21.9 / +12.0
-     - +22.0 / +12.0
+     - +39.6 / +21.6
+     - +39.6 / +21.6
+     - +39.8 / +21.6
    * - ``res_*`` outputs
      - setup
-     - +2.5 / +1.3
-     - +2.5 / +1.3
-     - +3.1 / +1.3
+     - +3.8 / +1.6
+     - +3.8 / +1.6
+     - +4.4 / +1.6
    * - ``s_axi_*`` inputs
      - hold
-     - +11.0 / +6.4
-     - +11.0 / +6.4
-     - +22.5 / +13.7
+     - +25.2 / +13.6
+     - +25.2 / +13.6
+     - +29.3 / +17.2
    * - ``s_axi_*`` inputs
      - setup
-     - +34.1 / +21.0
-     - +34.1 / +21.0
-     - +27.2 / +16.0
+     - +34.3 / +21.2
+     - +34.3 / +21.2
+     - +33.3 / +19.2
    * - ``s_axi_*`` outputs
      - hold
-     - +23.9 / +14.9
-     - +23.9 / +14.9
-     - +14.8 / +8.4
+     - +18.1 / +11.8
+     - +18.1 / +11.8
+     - +15.5 / +8.9
    * - ``s_axi_*`` outputs
      - setup
-     - -4.5 / -4.3
-     - -4.5 / -4.3
-     - +5.8 / +2.6
+     - +3.5 / -0.4
+     - +3.5 / -0.4
+     - +6.9 / +2.9
    * - ``scan_in``
      - hold
      - no budget
      - no budget
-     - +25.5 / +16.9
+     - +27.4 / +17.4
    * - ``scan_in``
      - setup
      - no budget
      - no budget
-     - +28.5 / +18.7
+     - +30.8 / +20.2
    * - ``scan_out``
      - hold
      - no budget
      - no budget
-     - +24.8 / +14.4
+     - +30.0 / +17.8
    * - ``scan_out``
      - setup
      - no budget
      - no budget
-     - +5.7 / +2.5
+     - +6.6 / +2.6
 
 Abstract check
 ~~~~~~~~~~~~~~

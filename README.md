@@ -7,87 +7,76 @@ wedge into a raw position per reader, and fits one head position through a four-
 nonlinearity correction over twelve table memories. Results leave on a 48-bit valid-only
 port and enter a 256-record wedge log, and firmware loads the tables over AXI4-Lite. The
 block is one flat ASAP7 level, `mondulkiri_sbd`, with a 1.125 GHz core clock at SS 0.63 V
-100 C, about 51,000 cells and 20 SRAM macros on a 375.84 x 101.52 um die.
+100 C, about 51,000 cells at synthesis and 20 SRAM macros on a 375.84 x 101.52 um die.
 
 ![Routed layout](runs/final.png)
 
 ## Status
 
-The signed-off layout is the eleventh run's (`make signoff` on a fresh clone of `f66fbf8`
-with an empty build folder and 8 threads in every stage; `runs/2026-12-24-eleventh-run.rst`).
-It passed the whole sign-off run in func_a, func_b and scan_shift at the slow and fast
-corners, **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record not applicable), and `make signoff` ended with exit status 0, so every own check of
-that revision passed on its final database too. `runs/signoff.csv` and `runs/final.png`
-are its. The later revisions add the hand-off views, the abstract check and the zone-switch
-test with delays to `make signoff`; those passed on the eleventh run's final database, run
-on their own (below).
+The present RTL, with the repairs of the solver's settings, the last wedge across pauses,
+withdrawn AXI transactions, the capture slots and the `GAP.quiet` crossing, was laid out in
+the fourteenth run (`runs/2026-12-25-fourteenth-run.rst`): `make signoff` on a fresh clone,
+empty build folder, 14 threads, with this run's abstracts committed (`e9a6a54`). Its whole
+sign-off run passed timing in every mode and corner (setup +14.5 ps, hold +9.8 ps), routing,
+LVS, the DRC deck, the crossing check with the `GAP.quiet` copy qualified by the pause
+handshake, the bench's 12 runs, coverage and mutants, and failed one check: **SIGNOFF
+FAIL** on the frozen outline (die 38,199 um2, at most 38,160), because the floorplan then
+sized the core from the cell area. The flow now keeps the frozen core (`b2a40a8`).
 
-The twelfth run (`runs/2026-12-24-twelfth-run.rst`, `90e8e91`) missed `aclk` against
-`core_clk` at the fast corner (44.2 ps, limit 40), scan_clk insertion (350.2 ps) and left
-shift hold at +0.7 ps. The thirteenth run (`runs/2026-12-24-thirteenth-run.rst`), `make
-signoff` on a fresh clone of `dbc2935`, chooses the ECO's `aclk` steps on both corners and
-adds a hold margin for the tester inputs. `aclk` against `core_clk` then passed at both
-corners (32.6 ps slow, 31.6 ps fast), and routing, LVS and DRC passed with 0 router
-violations. Its whole sign-off run, with its own abstracts, failed on slack alone: hold in
-scan_shift -3.0 ps at FF (13 endpoints into the bus slave) and -0.3 ps at TT; setup
-+27.0 ps. The clock report failed on scan_clk insertion, 369.6 ps at the bus slave, because
-the ECO's shift balance of the `aclk` tree oscillated and timed its new nets without their
-wire. That database is not signed off.
+The signed-off layout is still the eleventh run's (`f66fbf8`, RTL before the repairs,
+`runs/2026-12-24-eleventh-run.rst`), SIGNOFF PASS, and `runs/signoff.csv` is its.
 
 Open, each with its record:
 
-- a clean `make signoff` of the present flow that passes: the thirteenth run's shift-mode
-  `aclk` balance (hold -3.0 ps, scan_clk insertion 369.6 ps) is the next fix;
-- the plan's implementation margins (doc/plan.rst, Implementation margins) are not met by
-  the eleventh run: setup +9.7 ps against 15, `core_clk` insertion 343.5 ps and scan_clk
-  348.1 ps against 340, `aclk` against `core_clk` 35.2 ps against 30 (slow corner);
-- the tree stage reads `core_clk` insertion about 48 ps longer than extraction; the
-  extracted clock wire figures were tried in the tree builder and made a longer tree, so
-  the difference is not the wire's (review row L12);
-- hold buffers: 8,580 in the twelfth run against 11,462 in the eleventh, after the shift
-  margin change; a tree with less leaf spread and chains stitched along the leaf buffers
-  (measured, 953 cells fewer, not in the flow) remain (review row L13);
+- a layout of the present flow that passes: the fourteenth run missed the outline (fixed
+  since) and, in the clock report, the specification's insertion limit at the slow corner
+  (`core_clk` 383.4 ps, `aclk` 380.1 ps, scan_clk 388.1 ps, limit 350) and `aclk` against
+  `core_clk` by 0.1 ps (40.1 ps); the latest sinks hang below tap 4, whose branch the
+  tree builder gave two delay buffers and a 31 x 57 um level-one net;
+- the plan's implementation margins (doc/plan.rst, Implementation margins): setup +14.5 ps
+  against 15 and the insertion figures above against 340;
 - the sample clock's steady low phase at the capture flip-flops with routed delays (476 ps at
   SS), under the 500 ps of the requirements even without a switch (doc/plan.rst, Sample
   clock switch);
-- the memory pin that two ECO routings left open (review row L11): every pin column is now
-  on an M5 track, and the twelfth and thirteenth runs' whole sign-off runs passed routing
-  and LVS with it; two runs do not yet show that it cannot come back.
+- one mutant of the sign-off command survives (the release synchronizer's output inverted
+  in one capture unit): an edge detector reads an inverted toggle the same way, and the
+  one spurious edge at the end of a capture reset meets an empty slot count, which is not
+  decremented below zero, so no bench run can tell the two apart;
+- a read withdrawn by a bus reset reaches no port even without the repair, so the bench
+  exercises that branch but cannot fail on it.
 
 ## Targets against results
 
-Routed figures are from the tenth run's database and its whole sign-off run
-(`runs/2026-12-23-eighth-to-tenth-runs.rst`); the eleventh run's sign-off figures are the same. Figures that touch the memories rest on their
-typical-only timing views and on the specified memory power, so they are estimates.
+Figures are from the fourteenth run's final database and its whole sign-off run. Figures
+that touch the memories rest on their typical-only timing views and on the specified
+memory power, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| whole sign-off run, three modes at SS and FF | SIGNOFF PASS | SIGNOFF PASS from a clean `make signoff` (eleventh); also with `--release` (tenth) | eleventh, tenth |
-| setup, routed (slow) | 0 ps | +9.7 ps | tenth, sign-off |
-| hold, routed (fast) | 0 ps | +10.3 ps func_a, +10.9 ps func_b and scan_shift | tenth, sign-off |
-| router violations, DRC deck, LVS | 0, pass, pass | 0, pass (84 of 418 windows), pass (metal to cell pins, no device deck) | tenth, sign-off |
-| static IR drop | at most 3% | 2.23% | tenth, sign-off |
-| power on the workload run | reported | 129.4 mW, 117.3 mW of it memories | tenth, sign-off |
-| core_clk insertion and skew (slow / fast) | 350 ps, 80 ps | 343.5 / 253.0 ps, 59.8 / 53.1 ps | tenth, `make clock-report` |
-| sample clock insertion and skew (slow) | 350 ps, 80 ps | 276.9 ps, 17.0 ps | tenth, `make clock-report` |
-| scan_clk insertion and skew (slow / fast) | 350 ps, 80 ps | 348.1 / 254.8 ps, 59.8 / 53.1 ps | tenth, `make clock-report` |
-| aclk against core_clk at the registers that talk across | 40 ps | 35.2 ps slow, 35.1 ps fast | tenth, `make clock-report` |
-| starting utilization | 53% | 52.9% | `make check-floorplan` |
-| SLVT share of cells | at most 32% | 12.6% of 63,855 cells | tenth, `make cell-mix` |
-| cells with `CORR_WIDTH` 4 | about 52,000 | 50,613 and 20 memories at synthesis (47,141 with buffers and ties aside, 9% under) | eleventh, `make synth` |
-| die | 375.84 x 101.52 um | 38,155.3 um2 | tenth, sign-off |
+| whole sign-off run, three modes at SS and FF | SIGNOFF PASS | SIGNOFF FAIL on the die outline alone (28 passed) | fourteenth |
+| setup, routed (slow) | 0 ps | +14.5 ps | fourteenth, sign-off |
+| hold, routed (fast) | 0 ps | +9.8 ps in every mode | fourteenth, sign-off |
+| router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass (metal to cell pins, no device deck) | fourteenth, sign-off |
+| static IR drop | at most 3% | 2.28% | fourteenth, sign-off |
+| power on the workload run | reported | 129.7 mW, 117.3 mW of it memories | fourteenth, sign-off |
+| core_clk insertion and skew (slow / fast) | 350 ps, 80 ps | 383.4 / 289.8 ps, 59.3 / 65.4 ps | fourteenth, `make clock-report` |
+| sample clock insertion and skew (slow) | 350 ps, 80 ps | 269.4 ps, 15.3 ps | fourteenth, `make clock-report` |
+| scan_clk insertion and skew (slow) | 350 ps, 80 ps | 388.1 ps, 59.3 ps | fourteenth, `make clock-report` |
+| aclk against core_clk at the registers that talk across | 40 ps | 40.1 ps slow, 34.8 ps fast | fourteenth, `make clock-report` |
+| starting utilization | 53% | 53.0% (53.05% on the frozen core from `b2a40a8`) | `make check-floorplan` |
+| SLVT share of cells | at most 32% | 13.1% of 63,000 cells | fourteenth, `make cell-mix` |
+| cells with `CORR_WIDTH` 4 | about 52,000 | 50,896 and 20 memories at synthesis | fourteenth, `make synth` |
+| die | 375.84 x 101.52 um | 376.27 x 101.52 um (38,199 um2) | fourteenth, sign-off |
 | field cycles (128 samples) | at most 64 | 32 | bench |
 | iteration cycles | at most 10 | 10 | bench |
-| coverage, lines / branches | 90% / 90% | 99.75% / 98.37% | `signoff --only coverage` |
-| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | `signoff --only mutants` |
-| scan chains | 8 by domain | 6,100 flip-flops in 8 chains, shifted through | tenth, `make scan-shift` |
-| 200 zone switches | phases at least 500 ps, switch within 8 cycles, no word lost or repeated | 200 switches at SS, FF and zero delay; 0 of 25,908 words lost or repeated; largest switch 6 new-clock cycles; 500 ps without delays, but with delays the sample tree itself narrows the steady low phase to 476 ps (SS) and 494 ps (FF) at the capture flip-flops and 491 ps at the switch output, so the 500 ps rule is met only against each point's own steady phase | eleventh run's final database, `make switch-netlist` |
+| coverage, lines / branches | 90% / 90% | 99.77% / 98.46% | fourteenth, sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | fourteenth, sign-off |
+| scan chains | 8 by domain | 6,171 flip-flops in 8 chains, shifted through | fourteenth, `make scan-shift` |
+| 200 zone switches | phases at least 500 ps, switch within 8 cycles, no word lost or repeated | 200 switches at SS, FF and zero delay; 0 of 25,908 words lost or repeated; largest switch 6 new-clock cycles; 500 ps without delays, but with delays the sample tree itself narrows the steady low phase to 476 ps (SS) and 494 ps (FF) at the capture flip-flops, so the 500 ps rule is met only against each point's own steady phase | fourteenth, `make switch-netlist` |
 
-The command's notes on the tenth run say what it estimated or left out: the memories'
-timing views are typical only; crossings inside the register-file macro are not seen and
-scan_shift is not searched for crossings; the DRC deck ran on 84 of the die's 418 windows;
-the kit has no LVS device deck and no antenna rules.
+The command's notes say what it estimated or left out: the memories' timing views are
+typical only; crossings inside the register-file macro are not seen and scan_shift is not
+searched for crossings; the kit has no LVS device deck and no antenna rules.
 
 ## Test
 
@@ -112,8 +101,9 @@ the core_clk trunk and the four-state reset check. The flow's stage `5_3_eco` re
 clock trees, slew and shift-mode hold on the routed database's extracted parasitics and
 routes again. Only SIGNOFF PASS from the command counts as signed off. Every stage runs at
 14 threads (`FLOW_THREADS`), pinned because results repeat only at one thread count. The
-twelfth run took 3 h 51 min from synthesis to GDS on this machine, 71 min of it in detailed
-routing and 102 min in the ECO's two routings.
+fourteenth run took 1 h 54 min from synthesis to GDS on this machine, 40 min of it in
+detailed routing and 49 min in the ECO, and the whole sign-off run 10 min beside the own
+checks' 30.
 
 After a new final database the committed abstracts under `views/` differ from the rebuilt
 ones, so the command's rebuilt check fails until they are copied from `build/handoff/` and
@@ -188,10 +178,9 @@ database writes them, and after a new final database they are copied from
 at every port budget, and is shown to fail on an abstract with one arc changed. The
 integration notes describe the views, the clocks, resets and scan chains the SoC must
 provide, and what the abstracts estimate. `make signoff` builds the views and runs the
-abstract check too. The committed abstracts are those of the eleventh run's final
-database. On it the abstract check passed all 56 port groups (tolerance 1.5 ps), and
-`signoff run --only rebuilt` passed 6 of 6. The eleventh run's whole sign-off run was made
-before the rebuilt entry existed, so it did not judge them. The abstracts carry no on-chip
+abstract check too. The committed abstracts are those of the fourteenth run's final
+database, on which the abstract check passed all 56 port groups (tolerance 1.5 ps) and the
+sign-off run's rebuilt check passed 6 of 6. The abstracts carry no on-chip
 variation derate (doc/integration.rst gives the margin that the SoC must keep).
 
 ## Tools
@@ -226,4 +215,4 @@ The ASAP7 kit and its memories are read from the OpenROAD flow scripts' platform
 | `runs/` | table of runs and the records of runs that decided something |
 
 The RTL is frozen. Later RTL changes need a reason from a run record, a review row or a
-failing test.
+failing test; the fourteenth run's record gives the last ones.
