@@ -493,7 +493,7 @@ The check also runs on a bad input, a copy of the func_a slow abstract in which
 On the final database every port group passed in every mode and corner, 56 in all. The
 table gives the largest difference from the flat block after the hold spread, and the
 largest hold spread that the check took off at an output. On the bad input the check failed
-at ``res_valid`` alone, by 4.41 ps in setup, and passed the other seven groups.
+at ``res_valid`` alone, by 4.50 ps in setup, and passed the other seven groups.
 
 .. list-table::
    :header-rows: 1
@@ -508,38 +508,38 @@ at ``res_valid`` alone, by 4.41 ps in setup, and passed the other seven groups.
      - slow
      - 8 of 8
      - 0.01
-     - 0.69
-     - 25.2
+     - 0.72
+     - 43.9
    * - ``func_a``
      - fast
      - 8 of 8
      - 0.01
-     - 0.70
-     - 13.8
+     - 0.72
+     - 23.9
    * - ``func_b``
      - slow
      - 8 of 8
      - 0.01
-     - 0.69
-     - 25.2
+     - 0.72
+     - 43.9
    * - ``func_b``
      - fast
      - 8 of 8
      - 0.01
-     - 0.70
-     - 13.8
+     - 0.72
+     - 23.9
    * - ``scan_shift``
      - slow
      - 12 of 12
      - 0.01
-     - 0.70
-     - 27.4
+     - 0.72
+     - 43.3
    * - ``scan_shift``
      - fast
      - 12 of 12
      - 0.01
-     - 0.68
-     - 15.7
+     - 0.71
+     - 23.4
 
 Pin order
 ---------
