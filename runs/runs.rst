@@ -175,6 +175,15 @@ Runs
      - 0
      - 0 after the ECO
      - 8,105 um2 of cells
+   * - RTL repairs, ECO on estimated edited nets, core sized from cell area (fourteenth run)
+     - ``e9a6a54``
+     - GDS, whole signoff, SIGNOFF FAIL on the die outline only; clock report failed (insertion 383.4 ps, aclk 40.1 ps slow)
+     - +14.5 (signoff)
+     - 0 (signoff)
+     - +9.8 (signoff)
+     - 0
+     - 0 after the ECO
+     - 8,201 um2 of cells
 
 WNS and TNS are core_clk setup at the slow corner in func_a (func_b is equal). The
 placement rows use ideal clocks and estimated parasitics. The rows marked signoff are the
