@@ -12,9 +12,9 @@ edges and on M4 at the west edge, at a pitch of 0.384 um. Offsets in these notes
 the die's south-west corner to the centre of the pin. The port list and the behaviour at
 the ports are given in the Mondulkiri-SBD interface.
 
-Figures from a layout in these notes come from the fourteenth run's final database
-(``make signoff`` on a fresh clone, ``runs/2026-12-25-fourteenth-run.rst``), read by
-``make handoff`` and ``make abstract-check`` of the same revision.
+Figures from a layout in these notes come from the fifteenth run's final database
+(``runs/2026-12-25-fifteenth-run.rst``), read by ``make handoff`` and ``make
+abstract-check`` of the same revision.
 
 Hand-off views
 --------------
@@ -138,28 +138,28 @@ the pin's driver.
      - Registers
    * - ``core_clk``
      - ``func_a``
-     - 319.9 (296.2 to 349.6)
-     - 225.2 (207.4 to 266.3)
+     - 297.0 (272.4 to 330.5)
+     - 210.0 (188.6 to 253.9)
      - 5,685
    * - ``aclk``
      - ``func_a``
-     - 328.6 (325.2 to 333.0)
-     - 221.8 (220.5 to 226.9)
+     - 288.8 (285.4 to 290.8)
+     - 195.7 (193.8 to 197.6)
      - 99
    * - ``afe_a``
      - ``func_a``
-     - 224.7 (218.7 to 272.0)
-     - 146.1 (141.8 to 167.8)
+     - 233.7 (222.5 to 288.4)
+     - 151.4 (142.4 to 177.2)
      - 420
    * - ``afe_b``
      - ``func_b``
-     - 222.4 (51.6 to 232.0)
-     - 144.3 (36.5 to 152.2)
+     - 231.5 (52.0 to 250.0)
+     - 150.0 (36.8 to 164.4)
      - 420
    * - ``scan_clk``
      - ``scan_shift``
-     - 318.2 (295.0 to 348.7)
-     - 223.2 (199.0 to 265.7)
+     - 295.3 (271.6 to 329.7)
+     - 208.0 (182.2 to 253.4)
      - 6,199
 
 Resets
@@ -405,64 +405,64 @@ with the flat block. A negative figure means that the abstract reads less slack.
      - scan_shift, slow / fast (ps)
    * - ``rc_*`` inputs
      - hold
-     - +28.8 / +16.2
-     - +29.8 / +16.2
-     - +31.5 / +18.5
+     - +32.9 / +18.3
+     - +33.9 / +18.2
+     - +34.3 / +19.8
    * - ``rc_*`` inputs
      - setup
-     - +33.9 / +17.7
-     - +32.7 / +17.4
-     - +37.6 / +20.5
+     - +37.6 / +19.7
+     - +36.5 / +19.5
+     - +40.1 / +21.7
    * - ``res_*`` outputs
      - hold
-     - +39.6 / +21.6
-     - +39.6 / +21.6
-     - +39.8 / +21.6
+     - +34.7 / +18.7
+     - +34.7 / +18.7
+     - +34.9 / +18.7
    * - ``res_*`` outputs
      - setup
-     - +3.8 / +1.6
-     - +3.8 / +1.6
-     - +4.4 / +1.6
+     - +2.5 / +1.3
+     - +2.5 / +1.3
+     - +3.1 / +1.3
    * - ``s_axi_*`` inputs
      - hold
-     - +25.2 / +13.6
-     - +25.2 / +13.6
-     - +29.3 / +17.2
+     - +15.3 / +8.4
+     - +15.3 / +8.4
+     - +23.0 / +13.8
    * - ``s_axi_*`` inputs
      - setup
-     - +34.3 / +21.2
-     - +34.3 / +21.2
-     - +33.3 / +19.2
+     - +33.5 / +20.7
+     - +33.5 / +20.7
+     - +28.3 / +16.4
    * - ``s_axi_*`` outputs
      - hold
-     - +18.1 / +11.8
-     - +18.1 / +11.8
+     - +21.4 / +13.6
+     - +21.4 / +13.6
      - +15.5 / +8.9
    * - ``s_axi_*`` outputs
      - setup
-     - +3.5 / -0.4
-     - +3.5 / -0.4
-     - +6.9 / +2.9
+     - -1.5 / -2.7
+     - -1.5 / -2.7
+     - +6.0 / +2.7
    * - ``scan_in``
      - hold
      - no budget
      - no budget
-     - +27.4 / +17.4
+     - +24.5 / +16.3
    * - ``scan_in``
      - setup
      - no budget
      - no budget
-     - +30.8 / +20.2
+     - +29.4 / +19.3
    * - ``scan_out``
      - hold
      - no budget
      - no budget
-     - +30.0 / +17.8
+     - +28.0 / +18.4
    * - ``scan_out``
      - setup
      - no budget
      - no budget
-     - +6.6 / +2.6
+     - +5.8 / +2.5
 
 Abstract check
 ~~~~~~~~~~~~~~
@@ -493,7 +493,7 @@ The check also runs on a bad input, a copy of the func_a slow abstract in which
 On the final database every port group passed in every mode and corner, 56 in all. The
 table gives the largest difference from the flat block after the hold spread, and the
 largest hold spread that the check took off at an output. On the bad input the check failed
-at ``res_valid`` alone, by 4.50 ps in setup, and passed the other seven groups.
+at ``res_valid`` alone, by 4.41 ps in setup, and passed the other seven groups.
 
 .. list-table::
    :header-rows: 1
@@ -508,38 +508,38 @@ at ``res_valid`` alone, by 4.50 ps in setup, and passed the other seven groups.
      - slow
      - 8 of 8
      - 0.01
-     - 0.72
-     - 43.9
+     - 0.74
+     - 38.7
    * - ``func_a``
      - fast
      - 8 of 8
      - 0.01
-     - 0.72
-     - 23.9
+     - 0.73
+     - 20.9
    * - ``func_b``
      - slow
      - 8 of 8
      - 0.01
-     - 0.72
-     - 43.9
+     - 0.74
+     - 38.7
    * - ``func_b``
      - fast
      - 8 of 8
      - 0.01
-     - 0.72
-     - 23.9
+     - 0.73
+     - 20.9
    * - ``scan_shift``
      - slow
      - 12 of 12
      - 0.01
-     - 0.72
-     - 43.3
+     - 0.74
+     - 38.1
    * - ``scan_shift``
      - fast
      - 12 of 12
      - 0.01
-     - 0.71
-     - 23.4
+     - 0.73
+     - 20.4
 
 Pin order
 ---------

@@ -184,6 +184,15 @@ Runs
      - 0
      - 0 after the ECO
      - 8,201 um2 of cells
+   * - the same RTL on the frozen core (fifteenth run)
+     - ``b787b30``
+     - GDS, whole signoff, SIGNOFF PASS; clock report failed (core_clk 361.1 ps, scan_clk 366.0 ps slow)
+     - +4.7 (signoff)
+     - 0 (signoff)
+     - +7.2 (signoff)
+     - 0
+     - 0 after the ECO
+     - 8,167 um2 of cells
 
 WNS and TNS are core_clk setup at the slow corner in func_a (func_b is equal). The
 placement rows use ideal clocks and estimated parasitics. The rows marked signoff are the

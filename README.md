@@ -14,30 +14,35 @@ block is one flat ASAP7 level, `mondulkiri_sbd`, with a 1.125 GHz core clock at 
 ## Status
 
 The present RTL, with the repairs of the solver's settings, the last wedge across pauses,
-withdrawn AXI transactions, the capture slots and the `GAP.quiet` crossing, was laid out in
-the fourteenth run (`runs/2026-12-25-fourteenth-run.rst`): `make signoff` on a fresh clone,
-empty build folder, 14 threads, with this run's abstracts committed (`e9a6a54`). Its whole
-sign-off run passed timing in every mode and corner (setup +14.5 ps, hold +9.8 ps), routing,
-LVS, the DRC deck, the crossing check with the `GAP.quiet` copy qualified by the pause
-handshake, the bench's 12 runs, coverage and mutants, and failed one check: **SIGNOFF
-FAIL** on the frozen outline (die 38,199 um2, at most 38,160), because the floorplan then
-sized the core from the cell area. The flow now keeps the frozen core (`b2a40a8`).
+withdrawn AXI transactions, the capture slots and the `GAP.quiet` crossing, is laid out in
+the fifteenth run (`runs/2026-12-25-fifteenth-run.rst`): `make gds` on a fresh clone of
+`7d9ee25`, empty build folder, 14 threads, then `make handoff`, its abstracts committed
+(`b787b30`) and `make signoff`. Its whole sign-off run in func_a, func_b and scan_shift at
+the slow and fast corners ended **SIGNOFF PASS** (29 checks passed; frozen, antenna,
+levels, faults and record not applicable). Setup is +4.7 ps and hold +7.2 ps, the crossing
+check passed with the `GAP.quiet` copy qualified by the pause handshake, and the bench's 12
+runs, coverage and mutants passed. `runs/signoff.csv` and `runs/final.png` are this run's.
+Of the own checks on its final database, the clock report failed on the specification's
+insertion limit at the slow corner (below), so `make signoff` ends with a failure. Scan
+shift through the eight chains, the zone-switch test at both corners and without delays,
+the abstract check (56 of 56 port groups), the cell mix, the input padding and the trunk
+check passed, and each one's bad input failed.
 
-The signed-off layout is still the eleventh run's (`f66fbf8`, RTL before the repairs,
-`runs/2026-12-24-eleventh-run.rst`), SIGNOFF PASS, and `runs/signoff.csv` is its.
+The fourteenth run (`runs/2026-12-25-fourteenth-run.rst`) laid the same RTL out on a core
+sized from its cell area, one column wider than the frozen outline, and failed the outline
+goal alone. Before these two, the signed-off layout was the eleventh run's (`f66fbf8`, RTL
+before the repairs).
 
 Open, each with its record:
 
-- a layout of the present flow that passes: the fourteenth run missed the outline (fixed
-  since) and, in the clock report, the specification's insertion limit at the slow corner
-  (`core_clk` 383.4 ps, `aclk` 380.1 ps, scan_clk 388.1 ps, limit 350) and `aclk` against
-  `core_clk` by 0.1 ps (40.1 ps); the latest sinks hang below tap 4, whose branch the
-  tree builder gave two delay buffers and a 31 x 57 um level-one net;
-- the plan's implementation margins (doc/plan.rst, Implementation margins): setup +14.5 ps
-  against 15 and the insertion figures above against 340;
-- the sample clock's steady low phase at the capture flip-flops with routed delays (476 ps at
-  SS), under the 500 ps of the requirements even without a switch (doc/plan.rst, Sample
-  clock switch);
+- the specification's insertion limit of 350 ps at the slow corner: `core_clk` 361.1 ps and
+  scan_clk 366.0 ps (fifteenth run, clock report; the fourteenth run read 383.4 and
+  388.1 ps). The ECO could take neither of the tree builder's two delay buffers on the
+  latest path out without setup falling under its floor (+0.3 and -0.1 ps on its view);
+- the plan's implementation margins (doc/plan.rst, Implementation margins): setup +4.7 ps
+  against 15, hold +7.2 ps against 8, insertion against 340;
+- the sample clock's steady low phase at the capture flip-flops with routed delays, under the
+  500 ps of the requirements even without a switch (doc/plan.rst, Sample clock switch);
 - one mutant of the sign-off command survives (the release synchronizer's output inverted
   in one capture unit): an edge detector reads an inverted toggle the same way, and the
   one spurious edge at the end of a capture reset meets an empty slot count, which is not
@@ -47,32 +52,32 @@ Open, each with its record:
 
 ## Targets against results
 
-Figures are from the fourteenth run's final database and its whole sign-off run. Figures
+Figures are from the fifteenth run's final database and its whole sign-off run. Figures
 that touch the memories rest on their typical-only timing views and on the specified
 memory power, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| whole sign-off run, three modes at SS and FF | SIGNOFF PASS | SIGNOFF FAIL on the die outline alone (28 passed) | fourteenth |
-| setup, routed (slow) | 0 ps | +14.5 ps | fourteenth, sign-off |
-| hold, routed (fast) | 0 ps | +9.8 ps in every mode | fourteenth, sign-off |
-| router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass (metal to cell pins, no device deck) | fourteenth, sign-off |
-| static IR drop | at most 3% | 2.28% | fourteenth, sign-off |
-| power on the workload run | reported | 129.7 mW, 117.3 mW of it memories | fourteenth, sign-off |
-| core_clk insertion and skew (slow / fast) | 350 ps, 80 ps | 383.4 / 289.8 ps, 59.3 / 65.4 ps | fourteenth, `make clock-report` |
-| sample clock insertion and skew (slow) | 350 ps, 80 ps | 269.4 ps, 15.3 ps | fourteenth, `make clock-report` |
-| scan_clk insertion and skew (slow) | 350 ps, 80 ps | 388.1 ps, 59.3 ps | fourteenth, `make clock-report` |
-| aclk against core_clk at the registers that talk across | 40 ps | 40.1 ps slow, 34.8 ps fast | fourteenth, `make clock-report` |
-| starting utilization | 53% | 53.0% (53.05% on the frozen core from `b2a40a8`) | `make check-floorplan` |
-| SLVT share of cells | at most 32% | 13.1% of 63,000 cells | fourteenth, `make cell-mix` |
-| cells with `CORR_WIDTH` 4 | about 52,000 | 50,896 and 20 memories at synthesis | fourteenth, `make synth` |
-| die | 375.84 x 101.52 um | 376.27 x 101.52 um (38,199 um2) | fourteenth, sign-off |
+| whole sign-off run, three modes at SS and FF | SIGNOFF PASS | SIGNOFF PASS (29 passed) | fifteenth |
+| setup, routed (slow) | 0 ps | +4.7 ps | fifteenth, sign-off |
+| hold, routed (fast) | 0 ps | +7.2 ps in every mode | fifteenth, sign-off |
+| router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass (metal to cell pins, no device deck) | fifteenth, sign-off |
+| static IR drop | at most 3% | 2.25% | fifteenth, sign-off |
+| power on the workload run | reported | 129.7 mW, 117.3 mW of it memories | fifteenth, sign-off |
+| core_clk insertion and skew (slow / fast) | 350 ps, 80 ps | 361.1 / 276.0 ps, 62.8 / 71.4 ps | fifteenth, `make clock-report` |
+| sample clock insertion and skew (slow) | 350 ps, 80 ps | 287.5 ps, 28.5 ps | fifteenth, `make clock-report` |
+| scan_clk insertion and skew (slow / fast) | 350 ps, 80 ps | 366.0 / 278.1 ps, 62.8 / 77.2 ps | fifteenth, `make clock-report` |
+| aclk against core_clk at the registers that talk across | 40 ps | 25.7 ps slow, 27.8 ps fast | fifteenth, `make clock-report` |
+| starting utilization | 53% | 53.05% on the frozen core | `make check-floorplan` |
+| SLVT share of cells | at most 32% | 13.0% of 62,597 cells | fifteenth, `make cell-mix` |
+| cells with `CORR_WIDTH` 4 | about 52,000 | 50,896 and 20 memories at synthesis (2% under) | fifteenth, `make synth` |
+| die | 375.84 x 101.52 um | 38,155.3 um2 | fifteenth, sign-off |
 | field cycles (128 samples) | at most 64 | 32 | bench |
 | iteration cycles | at most 10 | 10 | bench |
-| coverage, lines / branches | 90% / 90% | 99.77% / 98.46% | fourteenth, sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | fourteenth, sign-off |
-| scan chains | 8 by domain | 6,171 flip-flops in 8 chains, shifted through | fourteenth, `make scan-shift` |
-| 200 zone switches | phases at least 500 ps, switch within 8 cycles, no word lost or repeated | 200 switches at SS, FF and zero delay; 0 of 25,908 words lost or repeated; largest switch 6 new-clock cycles; 500 ps without delays, but with delays the sample tree itself narrows the steady low phase to 476 ps (SS) and 494 ps (FF) at the capture flip-flops, so the 500 ps rule is met only against each point's own steady phase | fourteenth, `make switch-netlist` |
+| coverage, lines / branches | 90% / 90% | 99.77% / 98.46% | fifteenth, sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | fifteenth, sign-off |
+| scan chains | 8 by domain | 6,171 flip-flops in 8 chains, shifted through | fifteenth, `make scan-shift` |
+| 200 zone switches | phases at least 500 ps, switch within 8 cycles, no word lost or repeated | 200 switches at SS, FF and zero delay; 0 of 25,908 words lost or repeated; largest switch 6 new-clock cycles; 500 ps without delays, but with delays the sample tree itself narrows the steady low phase to 476 ps (SS) and 493 ps (FF) at the capture flip-flops, so the 500 ps rule is met only against each point's own steady phase | fifteenth, `make switch-netlist` |
 
 The command's notes say what it estimated or left out: the memories' timing views are
 typical only; crossings inside the register-file macro are not seen and scan_shift is not
@@ -101,8 +106,8 @@ the core_clk trunk and the four-state reset check. The flow's stage `5_3_eco` re
 clock trees, slew and shift-mode hold on the routed database's extracted parasitics and
 routes again. Only SIGNOFF PASS from the command counts as signed off. Every stage runs at
 14 threads (`FLOW_THREADS`), pinned because results repeat only at one thread count. The
-fourteenth run took 1 h 54 min from synthesis to GDS on this machine, 40 min of it in
-detailed routing and 49 min in the ECO, and the whole sign-off run 10 min beside the own
+fifteenth run took 1 h 47 min from synthesis to GDS on this machine, 38 min of it in
+detailed routing and 42 min in the ECO, and the whole sign-off run 8 min beside the own
 checks' 30.
 
 After a new final database the committed abstracts under `views/` differ from the rebuilt
@@ -178,7 +183,7 @@ database writes them, and after a new final database they are copied from
 at every port budget, and is shown to fail on an abstract with one arc changed. The
 integration notes describe the views, the clocks, resets and scan chains the SoC must
 provide, and what the abstracts estimate. `make signoff` builds the views and runs the
-abstract check too. The committed abstracts are those of the fourteenth run's final
+abstract check too. The committed abstracts are those of the fifteenth run's final
 database, on which the abstract check passed all 56 port groups (tolerance 1.5 ps) and the
 sign-off run's rebuilt check passed 6 of 6. The abstracts carry no on-chip
 variation derate (doc/integration.rst gives the margin that the SoC must keep).
