@@ -39,6 +39,12 @@ foreach {launch capture} {
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
+# Each capture unit's count of fields read to their end crosses into its sample clock in Gray code and can step in
+# consecutive core_clk cycles. Its bits must reach the first synchronizer stage within one core_clk period of one
+# another for every sampled value to be a count that was held, so they are bound well inside that period.
+set_max_delay 600 -from [get_cells u_capture*/release_gray*] -to [get_cells u_capture*/u_sync_release/stage1_q*] \
+  -ignore_clock_latency
+
 # resets
 # Both resets are asserted asynchronously and released through reset synchronizers, so they carry no input delay.
 # Bound them to one core_clk period from the pin instead.

@@ -94,10 +94,19 @@ Hand-over record
 
 The sample side holds the record stable from the toggle until the core side's
 acknowledgement toggle has come back through its synchronizer. The core side acknowledges
-when the correlator takes the field, and toggles a release when the correlator reads the
-last word of the field. The sample side keeps the slots of the fields that it has handed
-over and whose release has not come back (at most three), and drops a field that starts in
-one of them.
+when the correlator takes the field. A field is released when the correlator reads its
+last word, or at its take for a field of at most four beats. Releases can come in
+consecutive core cycles, so the core side counts them in a three-bit Gray code, which
+steps one bit at a time, and the sample side reads the count through a two-stage
+synchronizer and takes every step that it sees in a sample cycle off its count of unread
+fields. No release is lost at any ratio of the clocks. The correlator takes a field only
+when the one before has been read to its end, so fields are released in the order of their
+hand-over and the unread ones are the latest handed over. A hand-over needs the
+acknowledgement of the one before it, so at most three fields are unread and the count
+never wraps. The sample side keeps the slots of those fields and drops a field that starts
+in one of them. Once a field has been read to its end, its slot is free. The constraints
+bound the Gray count's bits to 600 ps from the core side to the first synchronizer stage,
+inside one ``core_clk`` period, so each sampled value is one that the count held.
 
 Correlator
 ~~~~~~~~~~

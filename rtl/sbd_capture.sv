@@ -37,11 +37,13 @@ module sbd_capture (
   logic        slot_busy;
   logic [2:0]  handed_slot [3];
   logic [2:0]  earlier_slot [2];
-  logic [1:0]  unread;
-  logic        release_in_sample;
-  logic        release_seen;
-  logic        release_pulse;
-  logic        release_toggle;
+  logic [2:0]  unread;
+  logic [2:0]  unread_loaded;
+  logic [2:0]  release_gray;
+  logic [2:0]  release_gray_in_sample;
+  logic [2:0]  released_in_sample;
+  logic [2:0]  released_seen;
+  logic [2:0]  releases;
   logic        field_accept;
   logic        field_end;
   logic        beat_taken;
@@ -70,6 +72,14 @@ module sbd_capture (
   logic        ack_toggle;
   logic        read_buffer_q;
   logic [63:0] buffer_data [2];
+
+  function automatic logic [2:0] gray_to_binary(input logic [2:0] gray);
+    return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
+
+  function automatic logic [2:0] binary_to_gray(input logic [2:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
 
   // sample side reset
   sbd_reset_sync u_reset_sync (
@@ -220,30 +230,39 @@ module sbd_capture (
 
   // slots still to be read
   // a field whose slot holds a handed-over field that the correlator has not read to its end is
-  // dropped at its first beat, so that none of its beats overwrites that field
-  sbd_sync u_sync_release (
+  // dropped at its first beat, so that none of its beats overwrites that field. the core side
+  // counts the fields read to their end in Gray code, one step at most each core cycle, and the
+  // sample side takes the steps it sees in each sample cycle off the count of unread fields.
+  // fields are read in the order of their hand-over, so the unread ones are the latest handed over.
+  sbd_sync #(
+    .WIDTH (3)
+  ) u_sync_release (
     .clk (sample_clk),
-    .d   (release_toggle),
-    .q   (release_in_sample)
+    .d   (release_gray),
+    .q   (release_gray_in_sample)
   );
 
+  assign released_in_sample = gray_to_binary(release_gray_in_sample);
+
   always_ff @(posedge sample_clk) begin
-    if (reset) begin
-      release_seen <= 1'b0;
-    end else begin
-      release_seen <= release_in_sample;
-    end
+    released_seen <= released_in_sample;
   end
 
-  assign release_pulse = release_in_sample ^ release_seen;
+  assign releases = released_in_sample - released_seen;
+
+  // a new hand-over needs the acknowledgement of the one before, and that field's take comes after
+  // the field before it was read to its end, so at most three fields are unread and the count never
+  // wraps. steps beyond the unread fields, which only the return of the core side's count to zero
+  // after a capture reset makes, are ignored.
+  assign unread_loaded = unread + {2'd0, record_load};
 
   always_ff @(posedge sample_clk) begin
     if (reset) begin
-      unread <= 2'd0;
-    end else if (record_load & ~release_pulse) begin
-      unread <= unread + 2'd1;
-    end else if (release_pulse & ~record_load & (unread != 2'd0)) begin
-      unread <= unread - 2'd1;
+      unread <= 3'd0;
+    end else if (releases >= unread_loaded) begin
+      unread <= 3'd0;
+    end else begin
+      unread <= unread_loaded - releases;
     end
   end
 
@@ -258,9 +277,9 @@ module sbd_capture (
   assign handed_slot[2] = earlier_slot[1];
 
   assign start_slot = {burst_q, wedge[1:0]};
-  assign slot_busy = (unread != 2'd0 && handed_slot[0] == start_slot)
-                     || (unread[1] && handed_slot[1] == start_slot)
-                     || (unread == 2'd3 && handed_slot[2] == start_slot);
+  assign slot_busy = (unread != 3'd0 && handed_slot[0] == start_slot)
+                     || (unread >= 3'd2 && handed_slot[1] == start_slot)
+                     || (unread >= 3'd3 && handed_slot[2] == start_slot);
 
   // dropped fields
   always_ff @(posedge sample_clk) begin
@@ -308,9 +327,9 @@ module sbd_capture (
 
   always_ff @(posedge core_clk) begin
     if (core_side_reset) begin
-      release_toggle <= 1'b0;
+      release_gray <= 3'd0;
     end else if (read_done) begin
-      release_toggle <= ~release_toggle;
+      release_gray <= binary_to_gray(gray_to_binary(release_gray) + 3'd1);
     end
   end
 

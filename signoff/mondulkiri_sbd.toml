@@ -55,8 +55,13 @@ reason = "in shift the reset pins still reach only the reset synchronizers, whic
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture*.handover_toggle", "u_capture*.ack_toggle", "u_capture*.release_toggle"]
-reason = "hand-over toggle of each capture unit, its acknowledgement toggle and the toggle that frees a read slot, each through a two-stage sbd_sync"
+from = ["u_capture*.handover_toggle", "u_capture*.ack_toggle"]
+reason = "hand-over toggle of each capture unit and its acknowledgement toggle, each through a two-stage sbd_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture*.release_gray"]
+reason = "Gray-coded count of each capture unit's fields read to their end, stepping one bit at most each core cycle, through a three-bit two-stage sbd_sync; its bits are bound to 600 ps, inside one core_clk period, to the first stage"
 
 [[crossing]]
 scheme = "synchroniser"
