@@ -25,8 +25,9 @@ BURST_STRIDE = 128
 ID, CTRL, STATUS, ZONE, FREQ = 0x0000, 0x0004, 0x0008, 0x000C, 0x0010
 ZONE_APPLIED, FREQ_APPLIED, TIMEOUT, THRESH, GAP, COUNTS, LOG = 0x0014, 0x0018, 0x001C, 0x0020, 0x0024, 0x0028, 0x002C
 
-# correlator timing at rate A, in ns
+# correlator timing in ns, and the sample periods of rates A and B
 CORE_NS = 0.8889
+SAMPLE_NS = (1.0, 1.25)
 TRAIN_TAKE = 2.0
 TRAIN_ACK = 3.0
 TRAIN_READ_SYNC = 5.0
@@ -277,7 +278,8 @@ class Scenario:
     # wedges
 
     def wedge(self, lengths=((64, 64),) * 3, skews=None, gap_nq=8, gap_after=48, position=None,
-              scale=None, noise=3, lost=False, late=(), styles=(None,) * 3, clocked=True, reuse=None):
+              scale=None, noise=3, lost=False, late=(), styles=(None,) * 3, clocked=True, reuse=None,
+              margin=TRAIN_MARGIN):
         """One wedge on every reader; reuse sends the bursts of the wedge whose samples start there."""
         assert not (clocked and self.pending), "a wedge while STATUS.pending is 1"
         context = copy.copy(self.applied)
@@ -307,7 +309,7 @@ class Scenario:
             if q:
                 fields.append(Field(reader, 1, bursts[reader][1], skews[reader] + n + gap_nq, context))
             # outside a train burst Q must end after the hand-over of burst N is acknowledged
-            assert self.train is not None or not (n and q) or gap_nq + q > TRAIN_TAKE + TRAIN_ACK + TRAIN_MARGIN
+            assert self.train is not None or not (n and q) or gap_nq + q > TRAIN_TAKE + TRAIN_ACK + margin
         cycles = max([field.first + len(field.beats) for field in fields], default=0) + gap_after
         if clocked:
             self.number_fields(fields, cycles)
@@ -405,8 +407,8 @@ class Scenario:
 
     def begin_train(self):
         """Sample commands from here on run back to back, and their fields are captured in time order."""
-        assert self.applied.rate == 0 and not self.capture_reset
-        self.train = {"fields": [], "time": 0}
+        assert not self.capture_reset
+        self.train = {"fields": [], "time": 0, "core": CORE_NS / SAMPLE_NS[self.applied.rate]}
 
     def train_fields(self, fields, cycles):
         for field in fields:
@@ -417,11 +419,12 @@ class Scenario:
     def end_train(self):
         """Hand-overs of a train against estimates of the correlator's takes and reads, from an idle start.
 
-        At rate A a sample cycle is 1 ns. A field is taken 2 ns after it ends, or once the correlator has
-        started the last two groups of the field before it, at 4 samples a core cycle. The sample side sees
-        the acknowledgement 3 ns after the take, and the correlator reads one word every 2 core cycles from
-        the take on. A train whose outcome hangs on an estimate within its margin is refused."""
-        fields, self.train = self.train["fields"], None
+        Times are in sample cycles, 1 ns at rate A. A field is taken 2 cycles after it ends, or once the
+        correlator has started the last two groups of the field before it, at 4 samples a core cycle. The
+        sample side sees the acknowledgement 3 cycles after the take, and the correlator reads one word
+        every 2 core cycles from the take on. A train whose outcome hangs on an estimate within its margin
+        is refused."""
+        fields, core, self.train = self.train["fields"], self.train["core"], None
         takes = []
         for reader in range(3):
             unit = self.capture[reader]
@@ -448,7 +451,7 @@ class Scenario:
                 outstanding = time < acknowledged
                 blocked = unit.open[2] and id(field) not in uncertain
                 if abs(time - acknowledged) <= TRAIN_MARGIN and not blocked:
-                    raise AssertionError(f"reader {reader}: a field ends {time - acknowledged:+.1f} ns from an acknowledgement")
+                    raise AssertionError(f"reader {reader}: a field ends {time - acknowledged:+.1f} cycles from an acknowledgement")
                 if id(field) in uncertain and not outstanding:
                     raise AssertionError(f"reader {reader}: a field starts too near the end of a read")
                 if not outstanding:
@@ -460,8 +463,8 @@ class Scenario:
                 words = (len(field.beats[:model.MAX_BEATS]) + 3) // 4
                 groups = (2 * len(field.beats[:model.MAX_BEATS]) + 3) // 4
                 acknowledged = take + TRAIN_ACK
-                front_free = take + groups * CORE_NS
-                reads.append((take + 2 * (words - 1) * CORE_NS, field.burst, field.wedge))
+                front_free = take + groups * core
+                reads.append((take + 2 * (words - 1) * core, field.burst, field.wedge))
                 takes.append((take, reader, field, record))
             for done, burst, wedge in reads:
                 unit.read_done(burst, wedge)
@@ -912,6 +915,31 @@ def case_zone_rate(universe):
     s.wait_results()
     s.log_check(3)
     s.measure_iterations()
+
+    # after a pair of releases in consecutive core cycles, wedge w+4 starts in the slots of wedge w while
+    # the burst Q of w waits for the correlator, so its fields are dropped and w keeps its own samples.
+    # the readers' bursts N of wedge A end three sample cycles apart, at different phases of the core
+    # clock. at rate B the short wedges are one-beat bursts Q alone, so that wedge w+4 still starts
+    # before the take of burst Q
+    s.write(TIMEOUT, 2000)
+    for rate, short in ((0, (1, 1)), (1, (0, 1))):
+        s.configure(context.zone, rate, context.freq_n, context.freq_q)
+        first = len(s.expects)
+        wedge_a = normal = None
+        for n in range(64, 56, -1):
+            for q in range(4, 0, -1):
+                start = len(s.samples)
+                release_pair(s, n, q, skews=(0, 3, 6), reuse=wedge_a)
+                wedge_a = start if wedge_a is None else wedge_a
+                set_quiet(s, 2)
+                waiting_q(s, reuse=wedge_a, short=short)
+                set_quiet(s, 32)
+                start = len(s.samples)
+                s.wedge(reuse=normal)
+                normal = start if normal is None else normal
+                s.wait_results()
+                s.check_counts()
+        s.log_check(len(s.expects) - first)
     s.end()
     return s
 
@@ -1029,11 +1057,7 @@ def case_slot_conflict(universe):
 
     # wedge w+4 takes the slots of wedge w while the burst Q of w waits for the correlator
     set_quiet(s, 2)
-    s.begin_train()
-    s.wedge(lengths=((64, 8),) * 3, skews=[0, 0, 0], gap_nq=1, gap_after=2)
-    for step in range(4):
-        s.wedge(lengths=((1, 1),) * 3, skews=[0, 0, 0], gap_nq=1, gap_after=2 if step < 3 else 48)
-    s.end_train()
+    waiting_q(s)
     set_quiet(s, 32)
     s.wedge()
     s.wait_results()
@@ -1073,8 +1097,30 @@ def case_slot_conflict(universe):
     s.wait_results()
     s.check_counts()
     s.log_check(3)
+
     s.end()
     return s
+
+
+def waiting_q(s, reuse=None, short=(1, 1)):
+    """Wedge w, whose burst Q waits while its burst N is read, and four short wedges at GAP.quiet 2."""
+    s.begin_train()
+    s.wedge(lengths=((64, 8),) * 3, skews=[0, 0, 0], gap_nq=1, gap_after=2)
+    for step in range(4):
+        s.wedge(lengths=(short,) * 3, skews=[0, 0, 0], gap_nq=1 if short[0] else 0,
+                gap_after=2 if step < 3 else 48, reuse=reuse)
+    s.end_train()
+
+
+def release_pair(s, n, q, skews=(0, 0, 0), reuse=None):
+    """Burst Q waits in the record while burst N is read, and is taken as the last groups of N start.
+
+    The take falls in the core cycle after the read of N's last word for 57, 58, 61 and 62 beats, and
+    two cycles after it for 59, 60, 63 and 64. With the correlator idle the hand-over of burst N is
+    acknowledged at most five sample cycles after its end, so a burst Q ending seven cycles after it is
+    still handed over."""
+    s.wait_results()
+    s.wedge(lengths=((n, q),) * 3, skews=list(skews), gap_nq=6, margin=1, reuse=reuse)
 
 
 def short_wedges(s, count, lengths=((1, 1),) * 3):
