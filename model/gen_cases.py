@@ -1098,8 +1098,31 @@ def case_slot_conflict(universe):
     s.check_counts()
     s.log_check(3)
 
+    # burst N's last word and a one-beat burst Q, released at its take, are released in consecutive core
+    # cycles. the second pair of each reader in wedge B is stale, and none is dropped
+    s.write(TIMEOUT, 2000)
+    for n in (57, 58, 61, 62):
+        release_sweep(s, n)
+        s.wait_results()
+        s.check_counts()
+    s.log_check(120)
     s.end()
     return s
+
+
+def release_sweep(s, n, repeats=10):
+    """Wedge A, whose burst Q waits in the record while N is read, then wedge B twice and a normal wedge.
+
+    Each repeat is 421 sample cycles long and so moves the sample clock by 88 ps against the bench's
+    888 ps core clock, so that in at least one repeat both releases of wedge A fall between two sample
+    edges."""
+    bases = [len(s.samples) + 6 * BURST_STRIDE * k for k in range(3)]
+    for step in range(repeats):
+        reuse = bases if step else [None] * 3
+        release_pair(s, n, 1, wait=False, reuse=reuse[0])
+        s.wedge(lengths=((8, 20),) * 3, skews=[0, 0, 0], gap_nq=25, gap_after=25, reuse=reuse[1])
+        s.wedge(lengths=((8, 20),) * 3, skews=[0, 0, 0], gap_nq=25, reuse=bases[1])
+        s.wedge(lengths=((30, 45),) * 3, skews=[0, 0, 0], gap_nq=1, gap_after=111 - n, reuse=reuse[2])
 
 
 def waiting_q(s, reuse=None, short=(1, 1)):
@@ -1112,14 +1135,15 @@ def waiting_q(s, reuse=None, short=(1, 1)):
     s.end_train()
 
 
-def release_pair(s, n, q, skews=(0, 0, 0), reuse=None):
+def release_pair(s, n, q, skews=(0, 0, 0), wait=True, reuse=None):
     """Burst Q waits in the record while burst N is read, and is taken as the last groups of N start.
 
     The take falls in the core cycle after the read of N's last word for 57, 58, 61 and 62 beats, and
     two cycles after it for 59, 60, 63 and 64. With the correlator idle the hand-over of burst N is
     acknowledged at most five sample cycles after its end, so a burst Q ending seven cycles after it is
     still handed over."""
-    s.wait_results()
+    if wait:
+        s.wait_results()
     s.wedge(lengths=((n, q),) * 3, skews=list(skews), gap_nq=6, margin=1, reuse=reuse)
 
 
