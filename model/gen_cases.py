@@ -1075,6 +1075,18 @@ def case_slot_conflict(universe):
     s.check_counts()
     s.log_check(2)
 
+    # the release of burst N frees its slot alone, so a second burst Q of reader 1 that starts while the
+    # first is still read finds its slot held
+    s.begin_train()
+    for burst, length, gap, after in ((0, 64, 1, 0), (1, 24, 1, 0), (1, 1, 11, 48)):
+        s.fields(1, burst, length, gap=gap, after=after)
+    s.end_train()
+    s.wait_results()
+    s.wedge()
+    s.wait_results()
+    s.check_counts()
+    s.log_check(2)
+
     # burst N of w+4 starts while N of w is still read and ends after every hand-over is taken, so only
     # its slot drops it; its burst Q then finds no N
     set_quiet(s, 2)
