@@ -49,6 +49,7 @@ module sbd_units_tb #(
   logic               read_enable;
   logic               read_buffer;
   logic [5:0]         read_address;
+  logic               read_done;
   logic [63:0]        read_data;
   logic               unpaired_pulse;
   logic [3:0]         drops_add;
@@ -86,6 +87,7 @@ module sbd_units_tb #(
     .read_enable    (read_enable),
     .read_buffer    (read_buffer),
     .read_address   (read_address),
+    .read_done      (read_done),
     .read_data      (read_data),
     .zone_applied   (zone_applied),
     .freq_n_applied (freq_n_applied),
@@ -220,6 +222,29 @@ module sbd_units_tb #(
 
   assign read_data = read_word;
 
+  // releases
+  // each field is released once, with the read of its last word or at its own take, and every earlier
+  // field before that take, because the capture unit frees slots by counting releases in take order
+  int released = 0;
+  int taken = 0;
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (field_valid && field_take) begin
+        check("released before take", taken, 64'(released), 64'(taken));
+        taken <= taken + 1;
+      end
+      if (read_done) begin
+        logic [63:0] owner;
+        owner = fields[1 + FIELD_WORDS * read_field];
+        check("release order", released, 64'(read_field), 64'(released));
+        check("release read", released, 64'(read_enable), 64'd1);
+        check("release word", released, 64'(read_address[3:0]), 64'((owner[22:16] - 1) >> 2));
+        released <= released + 1;
+      end
+    end
+  end
+
   // correlator results
   int     complete_index = 0;
   longint latency = 0;
@@ -318,6 +343,7 @@ module sbd_units_tb #(
     check("pairs", 0, 64'(pair_index), 64'(pair_count));
     check("metric results", 0, 64'(result_index), 64'(pair_count));
     check("direct results", 0, 64'(direct_seen), 64'(direct_count));
+    check("releases", 0, 64'(released), 64'(field_count));
     check("unpaired", 0, 64'(unpaired), pairs[1]);
     check("drops", 0, 64'(drops), pairs[2]);
 
