@@ -148,6 +148,10 @@ export ECO_TREE_SETUP_PS := 5
 export ECO_TREE_HOLD_PS := 5
 # slew and capacitance repaired this many percent inside their limits on the extracted view
 export ECO_SLEW_MARGIN := 5
+# register clock pins held to this slew at the slow corner, which reads above the typical corner's on every
+# clock pin where the wire sets the slew, 2 ps inside the specification's 60 ps at typical
+export ECO_CLOCK_SLEW_PS := 58
+export ECO_CLOCK_SLEW_BUFFER := BUFx8_ASAP7_75t_SL
 # Nets routed again after the ECO: all, or changed (those whose connections or cells changed). In the twelfth
 # run changed left 916 violations after two passes and then stopped on a pin without an access point.
 export ECO_REROUTE := all

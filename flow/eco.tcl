@@ -330,6 +330,56 @@ if {$::env(ECO_MODE) eq "scan_shift"} {
   }
 }
 
+# clock pins on the routed parasitics
+# repair_design leaves clock nets alone, and the tree builder judged its leaves on the placement estimate. In the
+# sixteenth run a port register of the result (u_solver/res_data[42]), 83 um from its leaf buffer, read 61.3 ps at
+# the typical corner and 65.3 ps at the slow one, against 60 ps at typical. A clock pin over
+# ECO_CLOCK_SLEW_PS at the slow corner gets a buffer halfway to its driver, which takes that pin and the other
+# sinks of the net that lie nearer to it than to the driver.
+set dbu [$block getDbUnitsPerMicron]
+for {set i 0} {$i < 10} {incr i} {
+  sta::worst_slack_cmd max
+  set worst ""
+  set worst_ps 0
+  foreach clock_pin [all_registers -clock_pins] {
+    set ps [get_property $clock_pin slew_max]
+    if {$ps > $worst_ps} {
+      set worst $clock_pin
+      set worst_ps $ps
+    }
+  }
+  puts [format "ECO: worst clock pin slew %.1f ps at %s" $worst_ps [get_full_name $worst]]
+  if {$worst_ps <= $::env(ECO_CLOCK_SLEW_PS)} break
+  set net [[sta::sta_to_db_pin $worst] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "no driver on the clock net [$net getName]"
+  }
+  lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+  lassign [lrange [[sta::sta_to_db_pin $worst] getAvgXY] 1 2] sink_x sink_y
+  set middle_x [expr {($driver_x + $sink_x) / 2.0}]
+  set middle_y [expr {($driver_y + $sink_y) / 2.0}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    if {abs($x - $middle_x) + abs($y - $middle_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  insert_buffer -load_pins $loads -buffer_cell $::env(ECO_CLOCK_SLEW_BUFFER) \
+    -location [list [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}]] \
+    -buffer_name clock_slew_eco_$i -net_name clock_slew_eco_net_$i
+  puts "ECO: clock_slew_eco_$i halfway along [$net getName] to [llength $loads] sinks"
+  incr changed
+  estimate_edited_nets
+}
+
 # slew on the routed parasitics
 # The placement estimate reads a long net's slew short, so the repair after the tree leaves it: in the seventh
 # run the enable of the split solver pipe gates (u_solver/looping, twelve gate copies along 160 um) read
