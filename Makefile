@@ -202,12 +202,14 @@ switch-netlist: $(LAYOUT_DB)
 	exit $$failed
 
 # A bad input must reach the bench's report and fail for its own reason, so a build error or a time-out
-# does not count as a failure found.
+# does not count as a failure found. The reason is looked for in the bench's whole log, since run.sh shows only
+# the first five failures.
 define switch_bad_run
 SWITCHES=20 SWITCH_BUILD=$(2) bash tests/switch/run.sh --top $(1) $(3) > $(2).log 2>&1; status=$$?; \
 echo "== $(4) (bad input)"; grep -E "^FAIL" $(2).log | head -3; $(call switch_summary,$(2).log); \
 grep -q "^switches [0-9]" $(2).log || { echo "the switch netlist test did not run on $(4)"; false; } && \
-{ [ $$status -ne 0 ] && grep -qE "^FAIL.*($(5))" $(2).log || { echo "the switch netlist test passed $(4)"; false; }; }
+{ [ $$status -ne 0 ] && cat $(2).log $(2)/*/run.log | grep -qE "^FAIL.*($(5))" \
+  || { echo "the switch netlist test passed $(4)"; false; }; }
 endef
 
 # the starting utilization is one of the floorplan checks

@@ -12,8 +12,8 @@ edges and on M4 at the west edge, at a pitch of 0.384 um. Offsets in these notes
 the die's south-west corner to the centre of the pin. The port list and the behaviour at
 the ports are given in the Mondulkiri-SBD interface.
 
-Figures from a layout in these notes come from the fifteenth run's final database
-(``runs/2026-12-25-fifteenth-run.rst``), read by ``make handoff`` and ``make
+Figures from a layout in these notes come from the sixteenth run's final database
+(``runs/2026-12-25-sixteenth-run.rst``), read by ``make handoff`` and ``make
 abstract-check`` of the same revision.
 
 Hand-off views
@@ -138,29 +138,29 @@ the pin's driver.
      - Registers
    * - ``core_clk``
      - ``func_a``
-     - 297.0 (272.4 to 330.5)
-     - 210.0 (188.6 to 253.9)
-     - 5,685
+     - 316.4 (293.5 to 356.1)
+     - 221.7 (201.8 to 253.8)
+     - 5,691
    * - ``aclk``
      - ``func_a``
-     - 288.8 (285.4 to 290.8)
-     - 195.7 (193.8 to 197.6)
+     - 316.8 (314.3 to 319.1)
+     - 216.0 (214.1 to 218.8)
      - 99
    * - ``afe_a``
      - ``func_a``
-     - 233.7 (222.5 to 288.4)
-     - 151.4 (142.4 to 177.2)
-     - 420
+     - 244.4 (234.2 to 288.7)
+     - 157.4 (149.0 to 177.4)
+     - 441
    * - ``afe_b``
      - ``func_b``
-     - 231.5 (52.0 to 250.0)
-     - 150.0 (36.8 to 164.4)
-     - 420
+     - 242.2 (51.7 to 262.8)
+     - 155.9 (36.5 to 174.0)
+     - 441
    * - ``scan_clk``
      - ``scan_shift``
-     - 295.3 (271.6 to 329.7)
-     - 208.0 (182.2 to 253.4)
-     - 6,199
+     - 314.5 (284.9 to 355.5)
+     - 219.9 (192.0 to 253.4)
+     - 6,226
 
 Resets
 ------

@@ -99,7 +99,7 @@ last word, or at its take for a field of at most four beats. Releases can come i
 consecutive core cycles, so the core side counts them in a three-bit Gray code, which
 steps one bit at a time, and the sample side reads the count through a two-stage
 synchronizer and takes every step that it sees in a sample cycle off its count of unread
-fields. No release is lost at any ratio of the clocks. The correlator takes a field only
+fields, so no release is lost at either sample rate. The correlator takes a field only
 when the one before has been read to its end, so fields are released in the order of their
 hand-over and the unread ones are the latest handed over. A hand-over needs the
 acknowledgement of the one before it, so at most three fields are unread and the count

@@ -193,6 +193,24 @@ Runs
      - 0
      - 0 after the ECO
      - 8,167 um2 of cells
+   * - the release count in Gray code, first ECO (sixteenth run)
+     - ``f5f0e44``
+     - GDS, whole signoff, SIGNOFF FAIL on one clock-pin slew (61.3 ps at typical); clock report failed (insertion 371.4 ps, aclk 366.6 ps, scan_clk 376.5 ps slow)
+     - +22.6 (signoff)
+     - 0 (signoff)
+     - +7.9 (signoff)
+     - 0
+     - 0 after the ECO
+     - 8,183 um2 of cells
+   * - the same, ECO with the clock-pin slew step (sixteenth run)
+     - ``1969d4c``
+     - GDS, whole signoff, SIGNOFF PASS; clock report failed (core_clk 387.0 ps, aclk 367.7 ps, scan_clk 392.1 ps slow)
+     - +21.9 (signoff)
+     - 0 (signoff)
+     - +7.2 (signoff)
+     - 0
+     - 0 after the ECO
+     - 8,184 um2 of cells
 
 WNS and TNS are core_clk setup at the slow corner in func_a (func_b is equal). The
 placement rows use ideal clocks and estimated parasitics. The rows marked signoff are the
