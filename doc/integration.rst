@@ -405,64 +405,64 @@ with the flat block. A negative figure means that the abstract reads less slack.
      - scan_shift, slow / fast (ps)
    * - ``rc_*`` inputs
      - hold
-     - +32.9 / +18.3
-     - +33.9 / +18.2
-     - +34.3 / +19.8
+     - +35.7 / +19.5
+     - +36.8 / +19.5
+     - +37.0 / +21.1
    * - ``rc_*`` inputs
      - setup
-     - +37.6 / +19.7
-     - +36.5 / +19.5
-     - +40.1 / +21.7
+     - +39.2 / +20.6
+     - +37.9 / +20.4
+     - +41.6 / +22.8
    * - ``res_*`` outputs
      - hold
-     - +34.7 / +18.7
-     - +34.7 / +18.7
-     - +34.9 / +18.7
+     - +42.3 / +23.5
+     - +42.3 / +23.5
+     - +42.5 / +23.6
    * - ``res_*`` outputs
      - setup
-     - +2.5 / +1.3
-     - +2.5 / +1.3
+     - +2.6 / +1.3
+     - +2.6 / +1.3
      - +3.1 / +1.3
    * - ``s_axi_*`` inputs
      - hold
-     - +15.3 / +8.4
-     - +15.3 / +8.4
-     - +23.0 / +13.8
+     - +21.0 / +11.4
+     - +21.0 / +11.4
+     - +24.8 / +14.9
    * - ``s_axi_*`` inputs
      - setup
-     - +33.5 / +20.7
-     - +33.5 / +20.7
-     - +28.3 / +16.4
+     - +31.4 / +20.1
+     - +31.4 / +20.1
+     - +30.1 / +17.8
    * - ``s_axi_*`` outputs
      - hold
-     - +21.4 / +13.6
-     - +21.4 / +13.6
-     - +15.5 / +8.9
+     - +19.2 / +12.8
+     - +19.2 / +12.8
+     - +16.4 / +9.5
    * - ``s_axi_*`` outputs
      - setup
-     - -1.5 / -2.7
-     - -1.5 / -2.7
-     - +6.0 / +2.7
-   * - ``scan_in``
-     - hold
-     - no budget
-     - no budget
-     - +24.5 / +16.3
-   * - ``scan_in``
-     - setup
-     - no budget
-     - no budget
-     - +29.4 / +19.3
-   * - ``scan_out``
-     - hold
-     - no budget
-     - no budget
-     - +28.0 / +18.4
-   * - ``scan_out``
-     - setup
-     - no budget
-     - no budget
+     - +2.4 / -0.9
+     - +2.4 / -0.9
      - +5.8 / +2.5
+   * - ``scan_in``
+     - hold
+     - no budget
+     - no budget
+     - +26.0 / +17.4
+   * - ``scan_in``
+     - setup
+     - no budget
+     - no budget
+     - +31.2 / +20.5
+   * - ``scan_out``
+     - hold
+     - no budget
+     - no budget
+     - +25.2 / +16.0
+   * - ``scan_out``
+     - setup
+     - no budget
+     - no budget
+     - +5.7 / +2.4
 
 Abstract check
 ~~~~~~~~~~~~~~
@@ -479,9 +479,9 @@ that spread off first.
 
 What is left is the port's own wire at an output. The abstract's clock-to-output table
 follows the load on the port buffer, but not all of the delay of the wire between the
-buffer and the pin, which the abstract takes without the 5 fF at the pin. In the final
-layout that wire takes at most 1.35 ps into 5 fF, so the abstract cannot miss more than
-that at an output. Inputs have no such term. The tolerance is 1.5 ps on every port, the
+buffer and the pin, which the abstract takes without the 5 fF at the pin. In the eleventh
+run's final layout that wire took at most 1.35 ps into 5 fF, so the abstract could not miss
+more than that at an output. Inputs have no such term. The tolerance is 1.5 ps on every port, the
 longest port wire rounded up. A difference beyond it at any port fails the check, and so
 does a port that has a timed path in one view only, a session that fails, or a line that
 the script cannot read.
@@ -493,7 +493,7 @@ The check also runs on a bad input, a copy of the func_a slow abstract in which
 On the final database every port group passed in every mode and corner, 56 in all. The
 table gives the largest difference from the flat block after the hold spread, and the
 largest hold spread that the check took off at an output. On the bad input the check failed
-at ``res_valid`` alone, by 4.41 ps in setup, and passed the other seven groups.
+at ``res_valid`` alone, by 4.34 ps in setup, and passed the other seven groups.
 
 .. list-table::
    :header-rows: 1
@@ -508,38 +508,38 @@ at ``res_valid`` alone, by 4.41 ps in setup, and passed the other seven groups.
      - slow
      - 8 of 8
      - 0.01
-     - 0.74
-     - 38.7
+     - 0.69
+     - 46.7
    * - ``func_a``
      - fast
      - 8 of 8
      - 0.01
-     - 0.73
-     - 20.9
+     - 0.68
+     - 25.9
    * - ``func_b``
      - slow
      - 8 of 8
      - 0.01
-     - 0.74
-     - 38.7
+     - 0.69
+     - 46.7
    * - ``func_b``
      - fast
      - 8 of 8
      - 0.01
-     - 0.73
-     - 20.9
+     - 0.68
+     - 25.9
    * - ``scan_shift``
      - slow
      - 12 of 12
      - 0.01
-     - 0.74
-     - 38.1
+     - 0.70
+     - 46.1
    * - ``scan_shift``
      - fast
      - 12 of 12
      - 0.01
-     - 0.73
-     - 20.4
+     - 0.68
+     - 25.4
 
 Pin order
 ---------
