@@ -136,10 +136,10 @@ export ECO_HOLD_MARGIN_PS := 14
 export ECO_INPUT_HOLD_MARGIN_PS := 10
 # one BUFx4 delay buffer on a test mux's scan input, routed (fifth run: 21.7 to 23.3 ps)
 export ECO_BALANCE_STEP_PS := 22
-# core_clk tree buffers resized on the extracted view (flow/eco_measure.tcl): at most this many moves, each
-# keeping the skew within ECO_TREE_SKEW_PS and setup and hold slack at or above the lower of their value
+# core_clk tree buffers taken out or resized on the extracted view (flow/eco_measure.tcl): at most this many
+# moves, tried ones included, each keeping the skew within ECO_TREE_SKEW_PS and setup and hold slack at or above the lower of their value
 # before and these floors
-export ECO_TREE_MOVES := 16
+export ECO_TREE_MOVES := 60
 # the latest core_clk arrival aimed at: the specification's 350 ps less 10 ps, since a removed buffer's moved
 # loads are timed without their wire until routed
 export ECO_TREE_TARGET_PS := 340
@@ -149,9 +149,9 @@ export ECO_TREE_HOLD_PS := 5
 # slew and capacitance repaired this many percent inside their limits on the extracted view
 export ECO_SLEW_MARGIN := 5
 # register clock pins held to this slew at the slow corner, which reads above the typical corner's on every
-# clock pin where the wire sets the slew, 2 ps inside the specification's 60 ps at typical
+# clock pin where the wire sets the slew, 2 ps inside the specification's 60 ps at typical; a pin over it gets a
+# copy of its leaf buffer (flow/eco.tcl)
 export ECO_CLOCK_SLEW_PS := 58
-export ECO_CLOCK_SLEW_BUFFER := BUFx8_ASAP7_75t_SL
 # Nets routed again after the ECO: all, or changed (those whose connections or cells changed). In the twelfth
 # run changed left 916 violations after two passes and then stopped on a pin without an access point.
 export ECO_REROUTE := all

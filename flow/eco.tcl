@@ -333,9 +333,11 @@ if {$::env(ECO_MODE) eq "scan_shift"} {
 # clock pins on the routed parasitics
 # repair_design leaves clock nets alone, and the tree builder judged its leaves on the placement estimate. In the
 # sixteenth run a port register of the result (u_solver/res_data[42]), 83 um from its leaf buffer, read 61.3 ps at
-# the typical corner and 65.3 ps at the slow one, against 60 ps at typical. A clock pin over
-# ECO_CLOCK_SLEW_PS at the slow corner gets a buffer halfway to its driver, which takes that pin and the other
-# sinks of the net that lie nearer to it than to the driver.
+# the typical corner and 65.3 ps at the slow one, against 60 ps at typical; a buffer put in series halfway to it
+# mended the slew but made it the latest core_clk sink, 15.6 ps later. A clock pin over ECO_CLOCK_SLEW_PS at the
+# slow corner now gets a copy of its leaf driver beside it, driven from the leaf driver's own input net, so that
+# no stage is added: the copy takes the sinks of the net that lie nearer to the far pin than to the driver, and
+# stands at their centre.
 set dbu [$block getDbUnitsPerMicron]
 for {set i 0} {$i < 10} {incr i} {
   sta::worst_slack_cmd max
@@ -351,31 +353,38 @@ for {set i 0} {$i < 10} {incr i} {
   puts [format "ECO: worst clock pin slew %.1f ps at %s" $worst_ps [get_full_name $worst]]
   if {$worst_ps <= $::env(ECO_CLOCK_SLEW_PS)} break
   set net [[sta::sta_to_db_pin $worst] getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "the clock pin [get_full_name $worst] is not driven by a buffer, which the slew step copies"
   }
-  if {$driver eq ""} {
-    error "no driver on the clock net [$net getName]"
-  }
+  set leaf [$driver getInst]
+  set input [[$leaf findITerm A] getNet]
   lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
-  lassign [lrange [[sta::sta_to_db_pin $worst] getAvgXY] 1 2] sink_x sink_y
-  set middle_x [expr {($driver_x + $sink_x) / 2.0}]
-  set middle_y [expr {($driver_y + $sink_y) / 2.0}]
+  lassign [lrange [[sta::sta_to_db_pin $worst] getAvgXY] 1 2] far_x far_y
   set loads {}
+  set xs 0.0
+  set ys 0.0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [lrange [$iterm getAvgXY] 1 2] x y
-    if {abs($x - $middle_x) + abs($y - $middle_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
-      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+      lappend loads $iterm
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
     }
   }
-  insert_buffer -load_pins $loads -buffer_cell $::env(ECO_CLOCK_SLEW_BUFFER) \
-    -location [list [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}]] \
-    -buffer_name clock_slew_eco_$i -net_name clock_slew_eco_net_$i
-  puts "ECO: clock_slew_eco_$i halfway along [$net getName] to [llength $loads] sinks"
+  set copy [odb::dbInst_create $block [$leaf getMaster] clock_slew_eco_$i]
+  $copy setLocation [expr {round($xs / [llength $loads])}] [expr {round($ys / [llength $loads])}]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block clock_slew_eco_net_$i]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts "ECO: clock_slew_eco_$i, a copy of [$leaf getName] from [$input getName], takes [llength $loads] of its sinks"
   incr changed
   estimate_edited_nets
 }

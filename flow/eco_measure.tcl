@@ -46,15 +46,19 @@ sta::worst_slack_cmd max
 # The tree stage balances the trunk's taps, and the builder the branches below each tap, on the placement
 # estimate, which reads them otherwise than extraction does. In the seventh run the taps' mean arrivals lay
 # from 318 to 344 ps at the slow corner, and the latest sinks (374 ps, over the limit of 350) lay below the
-# tap that the estimate had given a delay buffer. Here, move by move, the path of the latest core_clk sink is
-# made faster until it lies within ECO_TREE_TARGET_PS: a delay buffer on it (the trunk's tap delay buffers,
-# the builder's delaybuf cells) is taken out, or a buffer on it is made one or two sizes larger, whichever
-# lowers the latest arrival most. A move
-# stands if it lowers the latest arrival by 1 ps at least, keeps the skew within ECO_TREE_SKEW_PS, and keeps
-# the mode's worst setup and hold slack at or above the lower of their value before and ECO_TREE_SETUP_PS
-# and ECO_TREE_HOLD_PS. Hold from core_clk to core_clk is not bounded here (set false for hold in this session
-# only): flow/eco.tcl repairs it on the same tree, which scan_clk drives in shift below the test mux, with
-# scan_en free so that both the functional and the scan inputs are timed.
+# tap that the estimate had given a delay buffer. In the sixteenth run every branch that ended over 350 ps
+# passed delay cells that the routed tree no longer needs: the tap delay buffers of five taps (33 to 55 ps each)
+# and the builder's delaybuf cells (17 to 22 ps each, up to four on one path), while the latest sinks of
+# several taps lay within 8 ps of each other, so that no single move lowered the latest arrival of all.
+# Here, move by move, the latest sink above ECO_TREE_TARGET_PS whose branch still has a move is taken, and its
+# path made faster: a delay buffer on it (the trunk's tap delay buffers, the builder's delaybuf cells) is
+# taken out, the one of largest gain first, or else a buffer on it is made one or two sizes larger, the size
+# that lowers that sink most. A move stands if it lowers that sink by 1 ps at least, leaves the latest arrival
+# of all no later, keeps the skew within ECO_TREE_SKEW_PS, and keeps the mode's worst setup and hold slack at
+# or above the lower of their value before and ECO_TREE_SETUP_PS and ECO_TREE_HOLD_PS; a branch whose path
+# has no such move is left as it is. Hold from core_clk to core_clk is not bounded here (set false for hold in
+# this session only): flow/eco.tcl repairs it on the same tree, which scan_clk drives in shift below the test
+# mux, with scan_en free so that both the functional and the scan inputs are timed.
 # A resize keeps nets, wires and their extracted parasitics, so it is timed as it will be routed, up to the
 # cell's new place. Taking a buffer out joins its loads to its input net, whose extracted parasitics then
 # lack their wire: a removal is chosen by its predicted gain (the buffer's own delay taken off every sink
@@ -194,6 +198,42 @@ proc restore_tree_buffer {record} {
   read_spef -corner fast $out/5_2_route.spef
 }
 
+# leaf driver of a sink: the cell that drives its clock pin
+proc leaf_driver {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [[$driver getInst] getName]
+}
+
+# the latest sink above the target whose leaf driver still has a move to try, or "" if none
+proc next_sink {arrivals stuck} {
+  set best ""
+  set best_ps ""
+  dict for {iterm ps} $arrivals {
+    if {$ps <= $::env(ECO_TREE_TARGET_PS)} continue
+    if {[leaf_driver $iterm] in $stuck} continue
+    if {$best eq "" || $ps > $best_ps} {
+      set best $iterm
+      set best_ps $ps
+    }
+  }
+  return $best
+}
+
+# A move on the path of one sink stands if, timed, it lowers that sink by 1 ps at least, leaves the latest arrival
+# of all no later, the skew within ECO_TREE_SKEW_PS, and the worst setup and hold slack at or above their floors.
+proc move_stands {sink sink_before high arrivals setup hold} {
+  global setup_floor hold_floor
+  lassign [tree_spread $arrivals] low new_high
+  if {![dict exists $arrivals $sink]} {
+    return 0
+  }
+  return [expr {[dict get $arrivals $sink] <= $sink_before - 1.0 && $new_high <= $high + 0.05 \
+    && $new_high - $low <= $::env(ECO_TREE_SKEW_PS) && $setup >= $setup_floor && $hold >= $hold_floor}]
+}
+
 set arrivals [tree_arrivals]
 lassign [tree_spread $arrivals] low high latest
 lassign [worst_slacks] setup_before hold_before
@@ -204,61 +244,47 @@ puts [format "ECO tree: core_clk sinks %.1f to %.1f ps (skew %.1f), latest %s; s
 set resized {}
 set removed {}
 set refused {}
+set stuck {}
 for {set move 0} {$move < $::env(ECO_TREE_MOVES)} {incr move} {
   if {$high <= $::env(ECO_TREE_TARGET_PS)} {
     puts [format "ECO tree: latest arrival %.1f ps, within %s ps" $high $::env(ECO_TREE_TARGET_PS)]
     break
   }
-  set best ""
-  foreach inst [tree_path_buffers $latest] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    # taken out, by prediction
-    if {[regexp $tree_delay_buffers $name] && $name ni $refused} {
-      set gain [expr {[arrival_at $inst Y] - [arrival_at $inst A]}]
-      set below {}
-      foreach leaf [trunk_leaves [[$inst findITerm Y] getNet]] {
-        dict set below $leaf 1
-      }
-      lassign [tree_spread $arrivals $below $gain] try_low try_high
-      puts [format "ECO tree:   try %s out: %.1f ps off %d sinks, predicted %.1f to %.1f ps" $name $gain \
-        [dict size $below] $try_low $try_high]
-      if {$try_high <= $high - 1.0 && $try_high - $try_low <= $::env(ECO_TREE_SKEW_PS)} {
-        if {$best eq "" || $try_high < [lindex $best 2]} {
-          set best [list $inst remove $try_high $master]
-        }
-      }
-    }
-    # one or two sizes larger, timed
-    set index [lsearch -exact $tree_sizes $master]
-    if {$index < 0} continue
-    foreach larger [lrange $tree_sizes [expr {$index + 1}] [expr {$index + 2}]] {
-      replace_cell [get_cells $name] $larger
-      lassign [tree_spread [tree_arrivals]] try_low try_high
-      lassign [worst_slacks] try_setup try_hold
-      replace_cell [get_cells $name] $master
-      puts [format "ECO tree:   try %s %s: sinks %.1f to %.1f ps, setup %.1f ps, hold %.1f ps" $name $larger \
-        $try_low $try_high $try_setup $try_hold]
-      if {$try_high > $high - 1.0 || $try_high - $try_low > $::env(ECO_TREE_SKEW_PS)} continue
-      if {$try_setup < $setup_floor || $try_hold < $hold_floor} continue
-      if {$best eq "" || $try_high < [lindex $best 2]} {
-        set best [list $inst $larger $try_high $master]
-      }
-    }
-  }
-  if {$best eq ""} {
-    puts "ECO tree: no move on the latest sink's path lowers it within the bounds"
+  set sink [next_sink $arrivals $stuck]
+  if {$sink eq ""} {
+    puts "ECO tree: no branch above $::env(ECO_TREE_TARGET_PS) ps has a move left"
     break
   }
-  lassign $best inst change
-  set name [$inst getName]
-  if {$change eq "remove"} {
-    set record [remove_tree_buffer $inst]
-    set arrivals [tree_arrivals]
-    lassign [tree_spread $arrivals] try_low try_high
+  set sink_ps [dict get $arrivals $sink]
+  puts [format "ECO tree: branch of %s (%.1f ps, leaf %s)" [iterm_name $sink] $sink_ps [leaf_driver $sink]]
+  set path [tree_path_buffers $sink]
+  # a delay buffer taken out, by prediction: the latest arrival of all no later, the skew within bounds, and the
+  # largest gain; timed after, and put back if it breaks a bound
+  set best ""
+  foreach inst $path {
+    set name [$inst getName]
+    if {![regexp $tree_delay_buffers $name] || $name in $refused} continue
+    set gain [expr {[arrival_at $inst Y] - [arrival_at $inst A]}]
+    set below {}
+    foreach leaf [trunk_leaves [[$inst findITerm Y] getNet]] {
+      dict set below $leaf 1
+    }
+    lassign [tree_spread $arrivals $below $gain] try_low try_high
+    puts [format "ECO tree:   try %s out: %.1f ps off %d sinks, predicted %.1f to %.1f ps" $name $gain \
+      [dict size $below] $try_low $try_high]
+    if {$gain >= 1.0 && $try_high <= $high + 0.05 && $try_high - $try_low <= $::env(ECO_TREE_SKEW_PS)} {
+      if {$best eq "" || $gain > [lindex $best 1]} {
+        set best [list $inst $gain]
+      }
+    }
+  }
+  if {$best ne ""} {
+    set name [[lindex $best 0] getName]
+    set record [remove_tree_buffer [lindex $best 0]]
+    set try [tree_arrivals]
     lassign [worst_slacks] try_setup try_hold
-    if {$try_high > $high - 1.0 || $try_high - $try_low > $::env(ECO_TREE_SKEW_PS) || $try_setup < $setup_floor \
-        || $try_hold < $hold_floor} {
+    lassign [tree_spread $try] try_low try_high
+    if {![move_stands $sink $sink_ps $high $try $try_setup $try_hold]} {
       puts [format "ECO tree: %s out gives sinks %.1f to %.1f ps, setup %.1f ps, hold %.1f ps: put back" \
         $name $try_low $try_high $try_setup $try_hold]
       restore_tree_buffer $record
@@ -267,19 +293,48 @@ for {set move 0} {$move < $::env(ECO_TREE_MOVES)} {incr move} {
       continue
     }
     lappend removed $name
+    set arrivals $try
     set change out
   } else {
-    replace_cell [get_cells $name] $change
+    # one or two sizes larger, timed
+    set best ""
+    foreach inst $path {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set index [lsearch -exact $tree_sizes $master]
+      if {$index < 0} continue
+      foreach larger [lrange $tree_sizes [expr {$index + 1}] [expr {$index + 2}]] {
+        replace_cell [get_cells $name] $larger
+        set try [tree_arrivals]
+        lassign [tree_spread $try] try_low try_high
+        lassign [worst_slacks] try_setup try_hold
+        replace_cell [get_cells $name] $master
+        puts [format "ECO tree:   try %s %s: branch sink %.1f ps, sinks %.1f to %.1f ps, setup %.1f ps, hold %.1f ps" \
+          $name $larger [dict get $try $sink] $try_low $try_high $try_setup $try_hold]
+        if {![move_stands $sink $sink_ps $high $try $try_setup $try_hold]} continue
+        if {$best eq "" || [dict get $try $sink] < [lindex $best 2]} {
+          set best [list $inst $larger [dict get $try $sink] $master]
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "ECO tree: no move on this branch's path lowers it within the bounds"
+      lappend stuck [leaf_driver $sink]
+      continue
+    }
+    lassign $best inst larger
+    set name [$inst getName]
+    replace_cell [get_cells $name] $larger
     if {$name ni $resized} {
       lappend resized $name
     }
     set arrivals [tree_arrivals]
-    set change "[lindex $best 3] to $change"
+    set change "[lindex $best 3] to $larger"
   }
   lassign [tree_spread $arrivals] low high latest
   lassign [worst_slacks] setup hold
-  puts [format "ECO tree: %s %s; sinks %.1f to %.1f ps (skew %.1f), latest %s; setup %.1f ps, hold %.1f ps" \
-    $name $change $low $high [expr {$high - $low}] [iterm_name $latest] $setup $hold]
+  puts [format "ECO tree: %s %s; branch sink %.1f ps; sinks %.1f to %.1f ps (skew %.1f), latest %s; setup %.1f ps, hold %.1f ps" \
+    $name $change [dict get $arrivals $sink] $low $high [expr {$high - $low}] [iterm_name $latest] $setup $hold]
 }
 set kept {}
 foreach name $resized {
