@@ -373,18 +373,16 @@ for {set i 0} {$i < 10} {incr i} {
       set ys [expr {$ys + $y}]
     }
   }
-  set copy [odb::dbInst_create $block [$leaf getMaster] clock_slew_eco_$i]
-  $copy setLocation [expr {round($xs / [llength $loads])}] [expr {round($ys / [llength $loads])}]
-  $copy setPlacementStatus PLACED
-  set copy_net [odb::dbNet_create $block clock_slew_eco_net_$i]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect $input
-  [$copy findITerm Y] connect $copy_net
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  puts "ECO: clock_slew_eco_$i, a copy of [$leaf getName] from [$input getName], takes [llength $loads] of its sinks"
+  # the copy is made by the resizer, in series at first, and its input then moved to the leaf buffer's input net
+  insert_buffer -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+    -buffer_cell [[$leaf getMaster] getName] \
+    -location [list [expr {$xs / [llength $loads] / $dbu}] [expr {$ys / [llength $loads] / $dbu}]] \
+    -buffer_name clock_slew_eco_$i -net_name clock_slew_eco_net_$i
+  set copy [[[[sta::sta_to_db_pin $worst] getNet] getFirstOutput] getInst]
+  set copy_input [$copy findITerm A]
+  $copy_input disconnect
+  $copy_input connect $input
+  puts "ECO: [$copy getName], a copy of [$leaf getName] from [$input getName], takes [llength $loads] of its sinks"
   incr changed
   estimate_edited_nets
 }

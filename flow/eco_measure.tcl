@@ -54,9 +54,9 @@ sta::worst_slack_cmd max
 # path made faster: a delay buffer on it (the trunk's tap delay buffers, the builder's delaybuf cells) is
 # taken out, the one of largest gain first, or else a buffer on it is made one or two sizes larger, the size
 # that lowers that sink most. A move stands if it lowers that sink by 1 ps at least, leaves the latest arrival
-# of all no later, keeps the skew within ECO_TREE_SKEW_PS, and keeps the mode's worst setup and hold slack at
-# or above the lower of their value before and ECO_TREE_SETUP_PS and ECO_TREE_HOLD_PS; a branch whose path
-# has no such move is left as it is. Hold from core_clk to core_clk is not bounded here (set false for hold in
+# of all no later, keeps the skew within ECO_TREE_SKEW_PS or no wider than before, and keeps the mode's worst
+# setup and hold slack at or above the lower of their value before and ECO_TREE_SETUP_PS and ECO_TREE_HOLD_PS;
+# a branch whose path has no such move is left as it is. Hold from core_clk to core_clk is not bounded here (set false for hold in
 # this session only): flow/eco.tcl repairs it on the same tree, which scan_clk drives in shift below the test
 # mux, with scan_en free so that both the functional and the scan inputs are timed.
 # A resize keeps nets, wires and their extracted parasitics, so it is timed as it will be routed, up to the
@@ -223,15 +223,16 @@ proc next_sink {arrivals stuck} {
 }
 
 # A move on the path of one sink stands if, timed, it lowers that sink by 1 ps at least, leaves the latest arrival
-# of all no later, the skew within ECO_TREE_SKEW_PS, and the worst setup and hold slack at or above their floors.
-proc move_stands {sink sink_before high arrivals setup hold} {
+# of all no later, the skew within ECO_TREE_SKEW_PS or no wider than before, and the worst setup and hold slack
+# at or above their floors.
+proc move_stands {sink sink_before high skew arrivals setup hold} {
   global setup_floor hold_floor
   lassign [tree_spread $arrivals] low new_high
   if {![dict exists $arrivals $sink]} {
     return 0
   }
   return [expr {[dict get $arrivals $sink] <= $sink_before - 1.0 && $new_high <= $high + 0.05 \
-    && $new_high - $low <= $::env(ECO_TREE_SKEW_PS) && $setup >= $setup_floor && $hold >= $hold_floor}]
+    && $new_high - $low <= max($::env(ECO_TREE_SKEW_PS), $skew) && $setup >= $setup_floor && $hold >= $hold_floor}]
 }
 
 set arrivals [tree_arrivals]
@@ -272,7 +273,7 @@ for {set move 0} {$move < $::env(ECO_TREE_MOVES)} {incr move} {
     lassign [tree_spread $arrivals $below $gain] try_low try_high
     puts [format "ECO tree:   try %s out: %.1f ps off %d sinks, predicted %.1f to %.1f ps" $name $gain \
       [dict size $below] $try_low $try_high]
-    if {$gain >= 1.0 && $try_high <= $high + 0.05 && $try_high - $try_low <= $::env(ECO_TREE_SKEW_PS)} {
+    if {$gain >= 1.0 && $try_high <= $high + 0.05 && $try_high - $try_low <= max($::env(ECO_TREE_SKEW_PS), $high - $low)} {
       if {$best eq "" || $gain > [lindex $best 1]} {
         set best [list $inst $gain]
       }
@@ -284,7 +285,7 @@ for {set move 0} {$move < $::env(ECO_TREE_MOVES)} {incr move} {
     set try [tree_arrivals]
     lassign [worst_slacks] try_setup try_hold
     lassign [tree_spread $try] try_low try_high
-    if {![move_stands $sink $sink_ps $high $try $try_setup $try_hold]} {
+    if {![move_stands $sink $sink_ps $high [expr {$high - $low}] $try $try_setup $try_hold]} {
       puts [format "ECO tree: %s out gives sinks %.1f to %.1f ps, setup %.1f ps, hold %.1f ps: put back" \
         $name $try_low $try_high $try_setup $try_hold]
       restore_tree_buffer $record
@@ -311,7 +312,7 @@ for {set move 0} {$move < $::env(ECO_TREE_MOVES)} {incr move} {
         replace_cell [get_cells $name] $master
         puts [format "ECO tree:   try %s %s: branch sink %.1f ps, sinks %.1f to %.1f ps, setup %.1f ps, hold %.1f ps" \
           $name $larger [dict get $try $sink] $try_low $try_high $try_setup $try_hold]
-        if {![move_stands $sink $sink_ps $high $try $try_setup $try_hold]} continue
+        if {![move_stands $sink $sink_ps $high [expr {$high - $low}] $try $try_setup $try_hold]} continue
         if {$best eq "" || [dict get $try $sink] < [lindex $best 2]} {
           set best [list $inst $larger [dict get $try $sink] $master]
         }
