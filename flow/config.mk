@@ -144,6 +144,9 @@ export ECO_TREE_MOVES := 60
 # loads are timed without their wire until routed
 export ECO_TREE_TARGET_PS := 340
 export ECO_TREE_SKEW_PS := 70
+# a tree buffer or clock gate whose input pin adds more than this to the wire from its driver to its loads' centre
+# is moved into their box (flow/eco.tcl)
+export ECO_TREE_DETOUR_UM := 5
 export ECO_TREE_SETUP_PS := 5
 export ECO_TREE_HOLD_PS := 5
 # slew and capacitance repaired this many percent inside their limits on the extracted view

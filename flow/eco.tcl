@@ -96,6 +96,95 @@ set tree_resized [split [string trim [read $file]] \n]
 close $file
 set changed [llength $tree_resized]
 
+# detours in the core_clk tree
+# The builder places some of its buffers and the clock gates' copies off the line between their driver and the
+# registers they drive, tens of um at most. Each buffer and clock gate below the taps whose input pin lies more
+# than ECO_TREE_DETOUR_UM off the box spanned by its driver's pin and the centre of its loads (the length that
+# the detour adds to the two nets) is moved into that box by the shortest move, which shortens both nets; the
+# leaves go first, so that a cell above them moves against their new places. A buffer is moved by taking it out
+# and putting the same cell back at the new place on the same loads, since the estimate of a register clock net
+# stops with a segmentation fault until the resizer has inserted a buffer in the session; a clock gate is
+# moved in place.
+set dbu [$block getDbUnitsPerMicron]
+set tree_cells {}
+set queue {}
+foreach inst [$block getInsts] {
+  if {[regexp {^core_clk_tap_[0-9]+$} [$inst getName]]} {
+    lappend queue [[$inst findITerm Y] getNet]
+  }
+}
+set seen {}
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+    if {[$output getNet] eq "NULL"} continue
+    lappend tree_cells [list [$inst getName] [[$iterm getMTerm] getName] [[$output getMTerm] getName]]
+    lappend queue [$output getNet]
+  }
+}
+set detours 0
+foreach cell [lreverse $tree_cells] {
+  lassign $cell name input_pin output_pin
+  set inst [$block findInst $name]
+  if {[$inst isFixed]} continue
+  set input [$inst findITerm $input_pin]
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [[[$inst findITerm $output_pin] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend loads $iterm
+  }
+  if {![llength $loads]} continue
+  set load_x [expr {$sum_x / [llength $loads]}]
+  set load_y [expr {$sum_y / [llength $loads]}]
+  lassign [lrange [[[$input getNet] getFirstOutput] getAvgXY] 1 2] driver_x driver_y
+  lassign [lrange [$input getAvgXY] 1 2] pin_x pin_y
+  set detour [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y) + abs($pin_x - $load_x) \
+    + abs($pin_y - $load_y) - abs($driver_x - $load_x) - abs($driver_y - $load_y)) / double($dbu)}]
+  if {$detour <= $::env(ECO_TREE_DETOUR_UM)} continue
+  set new_x [expr {min(max($pin_x, min($driver_x, $load_x)), max($driver_x, $load_x))}]
+  set new_y [expr {min(max($pin_y, min($driver_y, $load_y)), max($driver_y, $load_y))}]
+  lassign [$inst getLocation] x y
+  set x [expr {$x + $new_x - $pin_x}]
+  set y [expr {$y + $new_y - $pin_y}]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    lappend tree_resized $name
+    set moved $name
+  } else {
+    set input_net [$input getNet]
+    set output_net [[$inst findITerm $output_pin] getNet]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    insert_buffer -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+      -buffer_cell $master -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name detour_eco_$detours -net_name detour_eco_net_$detours
+    set moved [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+    set moved "[$moved getName] (was $name)"
+  }
+  puts [format "ECO: %s moved %.1f um off a detour of %.1f um" $moved \
+    [expr {(abs($new_x - $pin_x) + abs($new_y - $pin_y)) / double($dbu)}] $detour]
+  incr detours
+  incr changed
+}
+puts "ECO: $detours tree cells moved off their detours; [estimate_edited_nets] edited nets on the placement estimate"
+
 # takes out the delay buffer that a net alone drives, if its name starts with prefix
 proc remove_delay_buffer {net prefix} {
   set driver [$net getFirstOutput]
@@ -331,13 +420,12 @@ if {$::env(ECO_MODE) eq "scan_shift"} {
 }
 
 # clock pins on the routed parasitics
-# repair_design leaves clock nets alone, and the tree builder judged its leaves on the placement estimate. In the
-# sixteenth run a port register of the result (u_solver/res_data[42]), 83 um from its leaf buffer, read 61.3 ps at
-# the typical corner and 65.3 ps at the slow one, against 60 ps at typical; a buffer put in series halfway to it
-# mended the slew but made it the latest core_clk sink, 15.6 ps later. A clock pin over ECO_CLOCK_SLEW_PS at the
-# slow corner now gets a copy of its leaf driver beside it, driven from the leaf driver's own input net, so that
-# no stage is added: the copy takes the sinks of the net that lie nearer to the far pin than to the driver, and
-# stands at their centre.
+# repair_design leaves clock nets alone, and the tree builder judged its leaves on the placement estimate. A
+# clock pin over ECO_CLOCK_SLEW_PS at the slow corner gets a copy of its leaf driver, driven from the leaf
+# driver's own input net, so that its path gains no stage: the copy takes the sinks of the net that lie nearer
+# to the far pin than to the driver, and stands at their centre. It is made by the resizer in series and its
+# input then moved, since the estimate of a net holding a cell made directly in the database stopped with a
+# segmentation fault.
 set dbu [$block getDbUnitsPerMicron]
 for {set i 0} {$i < 10} {incr i} {
   sta::worst_slack_cmd max

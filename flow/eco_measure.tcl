@@ -44,21 +44,17 @@ sta::worst_slack_cmd max
 
 # core_clk tree on the extracted parasitics
 # The tree stage balances the trunk's taps, and the builder the branches below each tap, on the placement
-# estimate, which reads them otherwise than extraction does. In the seventh run the taps' mean arrivals lay
-# from 318 to 344 ps at the slow corner, and the latest sinks (374 ps, over the limit of 350) lay below the
-# tap that the estimate had given a delay buffer. In the sixteenth run every branch that ended over 350 ps
-# passed delay cells that the routed tree no longer needs: the tap delay buffers of five taps (33 to 55 ps each)
-# and the builder's delaybuf cells (17 to 22 ps each, up to four on one path), while the latest sinks of
-# several taps lay within 8 ps of each other, so that no single move lowered the latest arrival of all.
-# Here, move by move, the latest sink above ECO_TREE_TARGET_PS whose branch still has a move is taken, and its
-# path made faster: a delay buffer on it (the trunk's tap delay buffers, the builder's delaybuf cells) is
-# taken out, the one of largest gain first, or else a buffer on it is made one or two sizes larger, the size
-# that lowers that sink most. A move stands if it lowers that sink by 1 ps at least, leaves the latest arrival
-# of all no later, keeps the skew within ECO_TREE_SKEW_PS or no wider than before, and keeps the mode's worst
-# setup and hold slack at or above the lower of their value before and ECO_TREE_SETUP_PS and ECO_TREE_HOLD_PS;
-# a branch whose path has no such move is left as it is. Hold from core_clk to core_clk is not bounded here (set false for hold in
-# this session only): flow/eco.tcl repairs it on the same tree, which scan_clk drives in shift below the test
-# mux, with scan_en free so that both the functional and the scan inputs are timed.
+# estimate, which reads them otherwise than extraction does, so that the routed tree carries delay cells it no
+# longer needs (the trunk's tap delay buffers, the builder's delaybuf cells), and the latest sinks of several
+# taps can lie within a few ps of each other. Here, move by move, the latest sink above ECO_TREE_TARGET_PS whose
+# branch still has a move is taken, and its path made faster: a delay buffer on it is taken out, the one of
+# largest gain first, or else a buffer on it is made one or two sizes larger, the size that lowers that sink
+# most. A move stands if it lowers that sink by 1 ps at least, leaves the latest arrival of all no later, keeps
+# the skew within ECO_TREE_SKEW_PS or no wider than before, and keeps the mode's worst setup and hold slack at
+# or above the lower of their value before and ECO_TREE_SETUP_PS and ECO_TREE_HOLD_PS; a branch whose path has
+# no such move is left as it is. Hold from core_clk to core_clk is not bounded here (set false for hold in this
+# session only): flow/eco.tcl repairs it on the same tree, which scan_clk drives in shift below the test mux,
+# with scan_en free so that both the functional and the scan inputs are timed.
 # A resize keeps nets, wires and their extracted parasitics, so it is timed as it will be routed, up to the
 # cell's new place. Taking a buffer out joins its loads to its input net, whose extracted parasitics then
 # lack their wire: a removal is chosen by its predicted gain (the buffer's own delay taken off every sink
