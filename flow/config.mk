@@ -140,9 +140,10 @@ export ECO_BALANCE_STEP_PS := 22
 # moves, tried ones included, each keeping the skew within ECO_TREE_SKEW_PS and setup and hold slack at or above the lower of their value
 # before and these floors
 export ECO_TREE_MOVES := 60
-# the latest core_clk arrival aimed at: the specification's 350 ps less 10 ps, since a removed buffer's moved
-# loads are timed without their wire until routed
-export ECO_TREE_TARGET_PS := 340
+# the latest core_clk arrival aimed at: the specification's 350 ps less 20 ps, since a removed buffer's moved
+# loads are timed without their wire until routed, and the moves off detours come after; a branch read at 338.8 ps
+# here came out at 348.7 ps in the clock report, and scan_clk reads about 5 ps after core_clk
+export ECO_TREE_TARGET_PS := 330
 export ECO_TREE_SKEW_PS := 70
 # a tree buffer or clock gate whose input pin adds more than this to the wire from its driver to its loads' centre
 # is moved into their box (flow/eco.tcl)
