@@ -68,8 +68,9 @@ foreach line [split [string trim [read $file]] \n] {
   dict set extracted_pins [lindex $line 0] [connection_pins [lindex $line 1]]
 }
 close $file
+set estimated_nets {}
 proc estimate_edited_nets {} {
-  global block extracted_pins
+  global block extracted_pins estimated_nets
   set count 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -78,6 +79,7 @@ proc estimate_edited_nets {} {
     if {[dict exists $extracted_pins $name] && [dict get $extracted_pins $name] eq $pins} continue
     est::estimate_parasitic_net [sta::find_net $name]
     dict set extracted_pins $name $pins
+    dict set estimated_nets $name 1
     incr count
   }
   sta::delays_invalid
@@ -426,6 +428,22 @@ if {$::env(ECO_MODE) eq "scan_shift"} {
 # to the far pin than to the driver, and stands at their centre. It is made by the resizer in series and its
 # input then moved, since the estimate of a net holding a cell made directly in the database stopped with a
 # segmentation fault.
+# The router lays leaf clock nets mostly on M2 to M4 (in a trial of this ECO, a 108 um net of eight registers:
+# 27, 42 and 38 um), where the tree stage's estimate on CLOCK_TREE_LAYERS reads about half their resistance, and
+# that net came out at 73.4 ps against 57.5 ps here. For this step the clock nets on the estimate are estimated
+# on ECO_LEAF_WIRE_LAYERS, and again on CLOCK_TREE_LAYERS after it.
+proc estimate_clock_nets_on {layers} {
+  global block estimated_nets
+  set_wire_rc -clock -layers $layers
+  foreach name [dict keys $estimated_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      est::estimate_parasitic_net [sta::find_net $name]
+    }
+  }
+  sta::delays_invalid
+}
+estimate_clock_nets_on $::env(ECO_LEAF_WIRE_LAYERS)
 set dbu [$block getDbUnitsPerMicron]
 for {set i 0} {$i < 10} {incr i} {
   sta::worst_slack_cmd max
@@ -474,6 +492,8 @@ for {set i 0} {$i < 10} {incr i} {
   incr changed
   estimate_edited_nets
 }
+
+estimate_clock_nets_on $::env(CLOCK_TREE_LAYERS)
 
 # slew on the routed parasitics
 # The placement estimate reads a long net's slew short, so the repair after the tree leaves it: in the seventh
