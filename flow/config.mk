@@ -156,8 +156,9 @@ export ECO_SLEW_MARGIN := 5
 # clock pin where the wire sets the slew, 2 ps inside the specification's 60 ps at typical; a pin over it gets a
 # copy of its leaf buffer (flow/eco.tcl)
 export ECO_CLOCK_SLEW_PS := 58
-# the layers on which that step estimates the clock nets that the ECO has changed (flow/eco.tcl)
-export ECO_LEAF_WIRE_LAYERS := M2 M3 M4
+# and a register clock pin farther than this from its leaf driver gets one whatever its slew reads: the nearest
+# pins over 58 ps in a trial of this ECO stood 59 um and more from their leaf (flow/eco.tcl)
+export ECO_CLOCK_REACH_UM := 55
 # Nets routed again after the ECO: all, or changed (those whose connections or cells changed). In the twelfth
 # run changed left 916 violations after two passes and then stopped on a pin without an access point.
 export ECO_REROUTE := all

@@ -68,9 +68,8 @@ foreach line [split [string trim [read $file]] \n] {
   dict set extracted_pins [lindex $line 0] [connection_pins [lindex $line 1]]
 }
 close $file
-set estimated_nets {}
 proc estimate_edited_nets {} {
-  global block extracted_pins estimated_nets
+  global block extracted_pins
   set count 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -79,7 +78,6 @@ proc estimate_edited_nets {} {
     if {[dict exists $extracted_pins $name] && [dict get $extracted_pins $name] eq $pins} continue
     est::estimate_parasitic_net [sta::find_net $name]
     dict set extracted_pins $name $pins
-    dict set estimated_nets $name 1
     incr count
   }
   sta::delays_invalid
@@ -428,36 +426,45 @@ if {$::env(ECO_MODE) eq "scan_shift"} {
 # to the far pin than to the driver, and stands at their centre. It is made by the resizer in series and its
 # input then moved, since the estimate of a net holding a cell made directly in the database stopped with a
 # segmentation fault.
-# The router lays leaf clock nets mostly on M2 to M4 (in a trial of this ECO, a 108 um net of eight registers:
-# 27, 42 and 38 um), where the tree stage's estimate on CLOCK_TREE_LAYERS reads about half their resistance, and
-# that net came out at 73.4 ps against 57.5 ps here. For this step the clock nets on the estimate are estimated
-# on ECO_LEAF_WIRE_LAYERS, and again on CLOCK_TREE_LAYERS after it.
-proc estimate_clock_nets_on {layers} {
-  global block estimated_nets
-  set_wire_rc -clock -layers $layers
-  foreach name [dict keys $estimated_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      est::estimate_parasitic_net [sta::find_net $name]
-    }
-  }
-  sta::delays_invalid
-}
-estimate_clock_nets_on $::env(ECO_LEAF_WIRE_LAYERS)
+# The router lays leaf clock nets mostly on M2 to M4, where the estimate reads their resistance low: in a trial
+# of this ECO a moved leaf net of eight registers, 108 um long (27, 42 and 38 um on M2, M3 and M4), read 57.5 ps
+# here and came out at 73.4 ps, its registers 59 to 66 um from the leaf buffer. A register clock pin farther
+# than ECO_CLOCK_REACH_UM from the leaf buffer that drives it gets a copy too, whatever its slew reads here.
 set dbu [$block getDbUnitsPerMicron]
-for {set i 0} {$i < 10} {incr i} {
+# distance of a register clock pin from its driver, if a buffer drives it
+proc leaf_reach {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0.0
+  }
+  lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  return [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+for {set i 0} {$i < 20} {incr i} {
   sta::worst_slack_cmd max
   set worst ""
   set worst_ps 0
+  set farthest ""
+  set farthest_um 0
   foreach clock_pin [all_registers -clock_pins] {
     set ps [get_property $clock_pin slew_max]
     if {$ps > $worst_ps} {
       set worst $clock_pin
       set worst_ps $ps
     }
+    set um [leaf_reach [sta::sta_to_db_pin $clock_pin]]
+    if {$um > $farthest_um} {
+      set farthest $clock_pin
+      set farthest_um $um
+    }
   }
-  puts [format "ECO: worst clock pin slew %.1f ps at %s" $worst_ps [get_full_name $worst]]
-  if {$worst_ps <= $::env(ECO_CLOCK_SLEW_PS)} break
+  puts [format "ECO: worst clock pin slew %.1f ps at %s; farthest clock pin %.1f um from its leaf driver at %s" \
+    $worst_ps [get_full_name $worst] $farthest_um [get_full_name $farthest]]
+  if {$worst_ps <= $::env(ECO_CLOCK_SLEW_PS)} {
+    if {$farthest_um <= $::env(ECO_CLOCK_REACH_UM)} break
+    set worst $farthest
+  }
   set net [[sta::sta_to_db_pin $worst] getNet]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -492,8 +499,6 @@ for {set i 0} {$i < 10} {incr i} {
   incr changed
   estimate_edited_nets
 }
-
-estimate_clock_nets_on $::env(CLOCK_TREE_LAYERS)
 
 # slew on the routed parasitics
 # The placement estimate reads a long net's slew short, so the repair after the tree leaves it: in the seventh
