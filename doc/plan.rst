@@ -874,12 +874,30 @@ carries a tree's gap past zero ends the balance, and is undone where the gap gre
 The same estimate misplaces the taps against each other: the seventh run's tree stage gave
 delay buffers to taps 0, 1, 2 and 5, and extracted, taps 5 and 2 were the latest (tap means
 318 to 344 ps, latest sink 374 ps). From the ninth run the ECO therefore first makes the
-latest core_clk path faster on the extracted parasitics, in func_a (``flow/eco_measure.tcl``):
-move by move, a delay buffer on that path (the taps' delay buffers, the builder's
-``delaybuf`` cells) comes out, or a buffer there is made one or two sizes larger, while setup
-stays above 5 ps, hold outside core_clk above 5 ps, and skew within 70 ps, until the latest
-arrival is within 340 ps. Larger buffers on that path read later in trials (their input
-loads the stage before), so the moves are mostly removals. The hold from core_clk to
+latest core_clk paths faster on the extracted parasitics, in func_a (``flow/eco_measure.tcl``).
+Move by move it takes the latest sink above the aim whose branch still has a move, and on
+that sink's path a delay buffer (the taps' delay buffers, the builder's ``delaybuf`` cells)
+comes out, the one of largest gain first, or else a buffer there is made one or two sizes
+larger. A move stands if it lowers that sink by 1 ps or more and leaves the latest arrival
+of all no later, while setup stays above 5 ps, hold outside core_clk above 5 ps, and skew
+within 70 ps or no wider than before; a branch with no such move is left. The aim is 330 ps,
+20 ps under the limit, since a removal's joined loads are timed without their wire and the
+moves below come after. Up to the sixteenth run the step followed the latest sink's path
+alone and stopped once several taps' latest sinks lay within a few ps of each other (372.5
+ps there, with five taps' delay buffers and many ``delaybuf`` cells that the routed tree no
+longer needed). Larger buffers on those paths read later in trials (their input loads the
+stage before), so the moves are mostly removals.
+
+The builder also leaves some of its buffers and the clock gates' copies off the line from
+their driver to the registers they drive, by tens of um. Before the shift-mode balance the
+ECO (``flow/eco.tcl``) moves each buffer and clock gate below the taps whose input pin lies
+more than ``ECO_TREE_DETOUR_UM`` (5 um) off the box of its driver's pin and its loads'
+centre into that box, leaves first, which shortens both of its nets. A register clock pin
+whose slew reads over ``ECO_CLOCK_SLEW_PS`` (58 ps) at the slow corner, or which stands
+farther than ``ECO_CLOCK_REACH_UM`` (55 um) from the leaf buffer that drives it, then gets a
+copy of that leaf, fed from the leaf's own input net and set among the net's far sinks, so
+that no stage is added on its path. The distance rule is there because the estimate reads
+leaf nets' slew low: the router lays them mostly on M2 to M4. The hold from core_clk to
 core_clk that a removal opens is left to the shift session's repair, which times both the
 functional and the scan inputs on the same tree. The ECO also puts the core_clk test mux's
 scan input on the ``scan_clk`` port's own net (the root buffer drives the long feed to the
