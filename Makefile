@@ -36,6 +36,7 @@ $(eval $(call input_hash,cts,flow/cts.tcl flow/trunk.tcl flow/shift_hold.tcl $(C
 $(eval $(call input_hash,grt,flow/global_route.tcl flow/trunk.tcl $(CONSTRAINTS)))
 $(eval $(call input_hash,drt,flow/detail_route.tcl))
 $(eval $(call input_hash,eco,flow/extract.tcl flow/eco_measure.tcl flow/eco.tcl flow/trunk.tcl $(CONSTRAINTS)))
+$(eval $(call input_hash,hold,flow/extract.tcl flow/hold_swap.tcl $(CONSTRAINTS)))
 $(eval $(call input_hash,final,flow/final.tcl))
 $(eval $(call input_hash,gds,flow/gds.py))
 
@@ -82,7 +83,14 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/eco.hash
 	@rm -f $(FLOW_DIR)/5_2_route.spef
 	@if [ -f $(FLOW_DIR)/5_3_eco_drc.rpt ]; then echo "router violations after the ECO: $$(grep -c '^violation type' $(FLOW_DIR)/5_3_eco_drc.rpt)"; fi
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/final.hash
+# hold under HOLD_SWAP_MARGIN_PS on sign-off's extraction, mended by threshold-voltage swaps (flow/hold_swap.tcl)
+$(FLOW_DIR)/5_4_hold.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/hold.hash
+	$(call timed,EXTRACT_DB=$(FLOW_DIR)/5_3_eco.odb EXTRACT_SPEF=$(FLOW_DIR)/5_4_hold.spef $(OPENROAD) flow/extract.tcl,5_4_extract)
+	$(call timed,$(OPENROAD) flow/hold_swap.tcl,5_4_hold)
+	$(call timed,HOLD_SWAP_CHECK=1 $(OPENROAD) flow/hold_swap.tcl,5_4_hold_check)
+	@rm -f $(FLOW_DIR)/5_4_hold.spef
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_4_hold.odb $(FLOW_DIR)/final.hash
 	$(call timed,$(OPENROAD) flow/final.tcl,6_final)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/gds.hash

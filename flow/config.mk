@@ -163,6 +163,12 @@ export ECO_CLOCK_REACH_UM := 55
 # run changed left 916 violations after two passes and then stopped on a pin without an access point.
 export ECO_REROUTE := all
 
+# hold on sign-off's extraction after the routed ECO (flow/hold_swap.tcl): paths under this margin get their
+# launching register swapped to a slower threshold voltage, while the worst setup stays at or above the lower of
+# its value before and HOLD_SWAP_SETUP_PS (the plan's setup margin)
+export HOLD_SWAP_MARGIN_PS := 5
+export HOLD_SWAP_SETUP_PS := 15
+
 # fill and stream
 export FILL_CELLS      := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 export CELL_GDS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -1,5 +1,5 @@
 set out $::env(FLOW_DIR)
-read_db $out/5_3_eco.odb
+read_db $out/5_4_hold.odb
 
 # fill
 # Plain fillers only: decap cells placed after routing can break spacing to the wires above them.
