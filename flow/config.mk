@@ -166,7 +166,7 @@ export ECO_REROUTE := all
 # hold on sign-off's extraction after the routed ECO (flow/hold_swap.tcl): paths under this margin get their
 # launching register swapped to a slower threshold voltage, while the worst setup stays at or above the lower of
 # its value before and HOLD_SWAP_SETUP_PS (the plan's setup margin)
-export HOLD_SWAP_MARGIN_PS := 5
+export HOLD_SWAP_MARGIN_PS := 8
 export HOLD_SWAP_SETUP_PS := 15
 
 # fill and stream
