@@ -12,8 +12,8 @@ edges and on M4 at the west edge, at a pitch of 0.384 um. Offsets in these notes
 the die's south-west corner to the centre of the pin. The port list and the behaviour at
 the ports are given in the Mondulkiri-SBD interface.
 
-Figures from a layout in these notes come from the sixteenth run's final database
-(``runs/2026-12-25-sixteenth-run.rst``), read by ``make handoff`` and ``make
+Figures from a layout in these notes come from the seventeenth run's final database
+(``runs/2026-12-25-seventeenth-run.rst``), read by ``make handoff`` and ``make
 abstract-check`` of the same revision.
 
 Hand-off views
@@ -138,28 +138,28 @@ the pin's driver.
      - Registers
    * - ``core_clk``
      - ``func_a``
-     - 316.4 (293.5 to 356.1)
-     - 221.7 (201.8 to 253.8)
+     - 288.0 (261.2 to 308.1)
+     - 204.3 (184.1 to 225.6)
      - 5,691
    * - ``aclk``
      - ``func_a``
-     - 316.8 (314.3 to 319.1)
-     - 216.0 (214.1 to 218.8)
+     - 274.8 (271.5 to 277.6)
+     - 188.7 (186.7 to 192.2)
      - 99
    * - ``afe_a``
      - ``func_a``
-     - 244.4 (234.2 to 288.7)
-     - 157.4 (149.0 to 177.4)
+     - 244.9 (234.6 to 288.9)
+     - 157.8 (149.2 to 177.7)
      - 441
    * - ``afe_b``
      - ``func_b``
-     - 242.2 (51.7 to 262.8)
-     - 155.9 (36.5 to 174.0)
+     - 242.9 (52.0 to 263.3)
+     - 156.3 (36.8 to 174.9)
      - 441
    * - ``scan_clk``
      - ``scan_shift``
-     - 314.5 (284.9 to 355.5)
-     - 219.9 (192.0 to 253.4)
+     - 285.8 (256.8 to 307.5)
+     - 202.0 (172.3 to 225.3)
      - 6,226
 
 Resets
@@ -316,12 +316,12 @@ its ``scan_out`` pin. Shift runs on ``scan_clk`` at 200 MHz.
    * - 0 to 4
      - ``scan_in[0]`` to ``scan_in[4]``, ``scan_out[0]`` to ``scan_out[4]``
      - ``core_clk`` tree
-     - 942
+     - 948
      - as shifted in
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``core_clk`` tree
-     - 937
+     - 943
      - inverted
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
@@ -331,10 +331,10 @@ its ``scan_out`` pin. Shift runs on ``scan_clk`` at 200 MHz.
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - sample clock tree
-     - 358
+     - 420
      - as shifted in
 
-The 6,100 scan flip-flops link each to the next from their ``QN`` output, so a chain with an
+The 6,198 scan flip-flops link each to the next from their ``QN`` output, so a chain with an
 odd number of them gives its data at ``scan_out`` inverted. The core chains take the core
 flip-flops in order of position from west to east, chain 6 the bus slave, and chain 7 the
 sample side of the capture units and the wedge counter. The 38 flip-flops of the six reset
@@ -405,19 +405,19 @@ with the flat block. A negative figure means that the abstract reads less slack.
      - scan_shift, slow / fast (ps)
    * - ``rc_*`` inputs
      - hold
-     - +35.7 / +19.5
+     - +35.8 / +19.5
      - +36.8 / +19.5
-     - +37.0 / +21.1
+     - +35.8 / +20.2
    * - ``rc_*`` inputs
      - setup
      - +39.2 / +20.6
-     - +37.9 / +20.4
-     - +41.6 / +22.8
+     - +38.0 / +20.5
+     - +40.2 / +21.8
    * - ``res_*`` outputs
      - hold
-     - +42.3 / +23.5
-     - +42.3 / +23.5
-     - +42.5 / +23.6
+     - +39.5 / +21.8
+     - +39.5 / +21.8
+     - +39.7 / +21.8
    * - ``res_*`` outputs
      - setup
      - +2.6 / +1.3
@@ -425,44 +425,44 @@ with the flat block. A negative figure means that the abstract reads less slack.
      - +3.1 / +1.3
    * - ``s_axi_*`` inputs
      - hold
-     - +21.0 / +11.4
-     - +21.0 / +11.4
-     - +24.8 / +14.9
+     - +19.0 / +10.3
+     - +19.0 / +10.3
+     - +22.6 / +13.5
    * - ``s_axi_*`` inputs
      - setup
-     - +31.4 / +20.1
-     - +31.4 / +20.1
-     - +30.1 / +17.8
+     - +29.0 / +18.5
+     - +29.0 / +18.5
+     - +27.3 / +15.9
    * - ``s_axi_*`` outputs
      - hold
-     - +19.2 / +12.8
-     - +19.2 / +12.8
-     - +16.4 / +9.5
+     - +18.9 / +12.6
+     - +18.9 / +12.6
+     - +16.1 / +9.4
    * - ``s_axi_*`` outputs
      - setup
-     - +2.4 / -0.9
-     - +2.4 / -0.9
-     - +5.8 / +2.5
+     - +2.5 / -0.9
+     - +2.5 / -0.9
+     - +5.9 / +2.5
    * - ``scan_in``
      - hold
      - no budget
      - no budget
-     - +26.0 / +17.4
+     - +23.6 / +16.5
    * - ``scan_in``
      - setup
      - no budget
      - no budget
-     - +31.2 / +20.5
+     - +29.6 / +19.6
    * - ``scan_out``
      - hold
      - no budget
      - no budget
-     - +25.2 / +16.0
+     - +24.4 / +14.6
    * - ``scan_out``
      - setup
      - no budget
      - no budget
-     - +5.7 / +2.4
+     - +5.8 / +2.4
 
 Abstract check
 ~~~~~~~~~~~~~~
@@ -509,37 +509,37 @@ at ``res_valid`` alone, by 4.34 ps in setup, and passed the other seven groups.
      - 8 of 8
      - 0.01
      - 0.69
-     - 46.7
+     - 43.8
    * - ``func_a``
      - fast
      - 8 of 8
      - 0.01
-     - 0.68
-     - 25.9
+     - 0.70
+     - 24.0
    * - ``func_b``
      - slow
      - 8 of 8
      - 0.01
      - 0.69
-     - 46.7
+     - 43.8
    * - ``func_b``
      - fast
      - 8 of 8
      - 0.01
-     - 0.68
-     - 25.9
+     - 0.70
+     - 24.0
    * - ``scan_shift``
      - slow
      - 12 of 12
      - 0.01
-     - 0.70
-     - 46.1
+     - 0.69
+     - 43.2
    * - ``scan_shift``
      - fast
      - 12 of 12
      - 0.01
-     - 0.68
-     - 25.4
+     - 0.69
+     - 23.6
 
 Pin order
 ---------

@@ -211,6 +211,24 @@ Runs
      - 0
      - 0 after the ECO
      - 8,184 um2 of cells
+   * - tree step over all branches, moves off detours, leaf copies (seventeenth run, trial)
+     - ``4383c74``
+     - ECO stage and GDS on the sixteenth run's routed database; clock report failed (core_clk 348.7 ps, aclk 323.6 ps, scan_clk 353.8 ps slow; clock-pin slew 73.4 ps slow at seven registers); not signed off
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 after the ECO
+     - n/a
+   * - the same, aim 330 ps, far leaves copied, hold swaps (seventeenth run)
+     - ``24c783d``
+     - GDS, whole signoff, SIGNOFF PASS; own checks passed (core_clk 336.2 ps, aclk 322.9 ps, scan_clk 341.3 ps slow)
+     - +15.7 (signoff)
+     - 0 (signoff)
+     - +8.0 (signoff)
+     - 0
+     - 0 after the ECO
+     - 8,180 um2 of cells
 
 WNS and TNS are core_clk setup at the slow corner in func_a (func_b is equal). The
 placement rows use ideal clocks and estimated parasitics. The rows marked signoff are the

@@ -14,71 +14,70 @@ block is one flat ASAP7 level, `mondulkiri_sbd`, with a 1.125 GHz core clock at 
 ## Status
 
 The present RTL, in which each capture unit counts the releases of its read slots in Gray
-code, is laid out in the sixteenth run (`runs/2026-12-25-sixteenth-run.rst`): `make gds` on
-a fresh clone of `f5f0e44`, empty build folder, 14 threads, the ECO stage run again with
-its clock-pin slew step (`9f41ef4`), then `make handoff`, its abstracts committed
-(`1969d4c`) and `make signoff`. Its whole sign-off run in func_a, func_b and scan_shift at
-the slow and fast corners ended **SIGNOFF PASS** (29 checks passed; frozen, antenna,
-levels, faults and record not applicable). Setup is +21.9 ps and hold +7.2 ps, the crossing
-check passed with the release count listed as a Gray-coded synchronized crossing, and the
-bench's 12 runs, coverage and mutants (30 of 30) passed. `runs/signoff.csv` and
-`runs/final.png` are this run's. Of the own checks on its final database, the clock report
-failed on the specification's insertion limit at the slow corner (below), so `make signoff`
-ends with a failure and the design is not signed off. Scan shift through the eight chains,
-the zone-switch test at both corners and without delays (run again after its bad-input
-harness was mended, `a481ff1`), the abstract check (56 of 56 port groups), the cell mix,
-the input padding and the trunk check passed, and each one's bad input failed.
+code, is laid out in the seventeenth run (`runs/2026-12-25-seventeenth-run.rst`): a new
+routed ECO and a hold stage after it, by `make gds` of `8637e1d`, on the routed database of
+the sixteenth run (`make gds` on a fresh clone of `f5f0e44`, empty build folder, 14
+threads), whose stage files it reuses with equal input hashes; then `make handoff`, its
+abstracts committed (`24c783d`), and `make signoff`. Its whole sign-off run in func_a,
+func_b and scan_shift at the slow and fast corners ended **SIGNOFF PASS** (29 checks
+passed; frozen, antenna, levels, faults and record not applicable), with setup +15.7 ps and
+hold +8.0 ps. The project's own checks on the final database passed, and each one's bad
+input failed: the clock report (every clock's insertion and skew within the specification
+at both corners, `core_clk` 336.2 ps, `aclk` 322.9 ps and scan_clk 341.3 ps at the slow
+corner), scan shift through the eight chains, the zone-switch test at both corners and
+without delays, the abstract check (56 of 56 port groups), the cell mix, the input padding
+and the trunk check. `make signoff` ended without a failure. `runs/signoff.csv` and
+`runs/final.png` are this run's.
 
-The fifteenth run (`runs/2026-12-25-fifteenth-run.rst`, `b787b30`) laid out the RTL before
-the release count on the same outline, and its sign-off passed with the same clock report
-failure.
+The sixteenth run's routed ECO scripts, which this layout no longer needs, stand under
+`flow/retired/` as they were at `969faec`, where `make eco` runs them; no target or CI step
+reads them.
 
-Open, each with its record and a row in `signoff/pending`:
+Open, each with its record:
 
-- the specification's insertion limit of 350 ps at the slow corner: `core_clk` 387.0 ps,
-  `aclk` 367.7 ps and scan_clk 392.1 ps (sixteenth run, clock report). The latest sink is a
-  result register that the ECO's clock-pin slew buffer delays; without that buffer the run
-  read 371.4, 366.6 and 376.5 ps, and the fifteenth run 361.1, 341.3 and 366.0 ps;
-- the plan's implementation margins (doc/plan.rst, Implementation margins): hold +7.2 ps
-  against 8, insertion against 340 (setup +21.9 ps meets its 15);
+- the plan's insertion margin (doc/plan.rst, Implementation margins): scan_clk 341.3 ps
+  against 340 (`core_clk` 336.2 ps meets it); setup +15.7 ps and hold +8.0 ps meet their
+  15 and 8;
 - the sample clock's steady low phase at the capture flip-flops with routed delays, under the
   500 ps of the requirements even without a switch (doc/plan.rst, Sample clock switch);
 - a read withdrawn by a bus reset reaches no port even without the repair, so the bench
   exercises that branch but cannot fail on it;
 - only bursts N of 57, 58, 61 and 62 beats give releases in consecutive core cycles at
   `CORR_WIDTH` 4, and the bench's release cases rely on its 888 ps core clock to sweep the
-  clocks' phases (sixteenth run's record).
+  clocks' phases (sixteenth run's record);
+- the hold stage judges setup in func_a only; func_b and scan_shift setup are read by the
+  sign-off run alone.
 
 ## Targets against results
 
-Figures are from the sixteenth run's final database and its whole sign-off run. Figures
+Figures are from the seventeenth run's final database and its whole sign-off run. Figures
 that touch the memories rest on their typical-only timing views and on the specified
 memory power, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| whole sign-off run, three modes at SS and FF | SIGNOFF PASS | SIGNOFF PASS (29 passed) | sixteenth |
-| setup, routed (slow) | 0 ps | +21.9 ps | sixteenth, sign-off |
-| hold, routed (fast) | 0 ps | +7.2 ps in every mode | sixteenth, sign-off |
-| router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass (metal to cell pins, no device deck) | sixteenth, sign-off |
-| static IR drop | at most 3% | 2.24% | sixteenth, sign-off |
-| power on the workload run | reported | 129.6 mW | sixteenth, sign-off |
-| clock-pin slew (typical) | 60 ps | 57.5 ps | sixteenth, sign-off |
-| core_clk insertion and skew (slow / fast) | 350 ps, 80 ps | 387.0 / 275.7 ps, 66.6 / 57.6 ps | sixteenth, `make clock-report` |
-| aclk insertion (slow / fast) | 350 ps | 367.7 / 242.6 ps | sixteenth, `make clock-report` |
-| sample clock insertion and skew (slow) | 350 ps, 80 ps | 306.3 ps, 29.7 ps | sixteenth, `make clock-report` |
-| scan_clk insertion and skew (slow / fast) | 350 ps, 80 ps | 392.1 / 278.0 ps, 73.2 / 66.9 ps | sixteenth, `make clock-report` |
-| aclk against core_clk at the registers that talk across | 40 ps | 25.7 ps slow, 13.5 ps fast | sixteenth, `make clock-report` |
-| starting utilization | 53% | 53.1% on the frozen core | sixteenth, `make check-floorplan` |
-| SLVT share of cells | at most 32% | 13.0% of 62,579 cells | sixteenth, `make cell-mix` |
-| cells with `CORR_WIDTH` 4 | about 52,000 | 51,113 and 20 memories at synthesis (2% under) | sixteenth, `make synth` |
-| die | 375.84 x 101.52 um | 38,155.3 um2 | sixteenth, sign-off |
+| whole sign-off run, three modes at SS and FF | SIGNOFF PASS | SIGNOFF PASS (29 passed) | seventeenth |
+| setup, routed (slow) | 0 ps | +15.7 ps | seventeenth, sign-off |
+| hold, routed (fast) | 0 ps | +8.0 ps in every mode | seventeenth, sign-off |
+| router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass (metal to cell pins, no device deck) | seventeenth, sign-off |
+| static IR drop | at most 3% | 2.24% | seventeenth, sign-off |
+| power on the workload run | reported | 129.4 mW | seventeenth, sign-off |
+| clock-pin slew (typical) | 60 ps | 57.6 ps | seventeenth, sign-off |
+| core_clk insertion and skew (slow / fast) | 350 ps, 80 ps | 336.2 / 245.4 ps, 50.5 / 46.4 ps | seventeenth, `make clock-report` |
+| aclk insertion (slow / fast) | 350 ps | 322.9 / 214.8 ps | seventeenth, `make clock-report` |
+| sample clock insertion and skew (slow) | 350 ps, 80 ps | 306.9 ps, 29.9 ps | seventeenth, `make clock-report` |
+| scan_clk insertion and skew (slow / fast) | 350 ps, 80 ps | 341.3 / 247.7 ps, 52.0 / 57.2 ps | seventeenth, `make clock-report` |
+| aclk against core_clk at the registers that talk across | 40 ps | 18.6 ps slow, 19.9 ps fast | seventeenth, `make clock-report` |
+| starting utilization | 53% | 53.1% on the frozen core | seventeenth, `make check-floorplan` |
+| SLVT share of cells | at most 32% | 12.9% of 62,561 cells | seventeenth, `make cell-mix` |
+| cells with `CORR_WIDTH` 4 | about 52,000 | 51,113 and 20 memories at synthesis (2% under) | sixteenth and seventeenth, `make synth` |
+| die | 375.84 x 101.52 um | 38,155.3 um2 | seventeenth, sign-off |
 | field cycles (128 samples) | at most 64 | 32 | bench |
 | iteration cycles | at most 10 | 10 | bench |
-| coverage, lines / branches | 90% / 90% | 99.77% / 98.45% | sixteenth, sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | sixteenth, sign-off |
-| scan chains | 8 by domain | 6,198 flip-flops in 8 chains, shifted through | sixteenth, `make scan-shift` |
-| 200 zone switches | phases at least 500 ps, switch within 8 cycles, no word lost or repeated | 200 switches at SS, FF and zero delay; 0 of 25,908 words lost or repeated; largest switch 6 new-clock cycles; 500 ps without delays, but with delays the sample tree itself narrows the steady low phase to 476 ps (SS) and 495 ps (FF) at the capture flip-flops, so the 500 ps rule is met only against each point's own steady phase | sixteenth, `make switch-netlist` |
+| coverage, lines / branches | 90% / 90% | 99.77% / 98.45% | seventeenth, sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | seventeenth, sign-off |
+| scan chains | 8 by domain | 6,198 flip-flops in 8 chains, shifted through | seventeenth, `make scan-shift` |
+| 200 zone switches | phases at least 500 ps, switch within 8 cycles, no word lost or repeated | 200 switches at SS, FF and zero delay; 0 of 25,908 words lost or repeated; largest switch 6 new-clock cycles; 500 ps without delays, but with delays the sample tree itself narrows the steady low phase to 476 ps (SS) and 496 ps (FF) at the capture flip-flops, so the 500 ps rule is met only against each point's own steady phase | seventeenth, `make switch-netlist` |
 
 The command's notes say what it estimated or left out: the memories' timing views are
 typical only; crossings inside the register-file macro are not seen and scan_shift is not
@@ -104,12 +103,15 @@ signoff/mondulkiri_sbd.toml --record` beside the project's own checks on the fin
 database: the scan shift simulation through all eight chains, the zone-switch test on the
 routed netlist, the abstract check, the cell mix, the clock report, the hold padding of the north-edge inputs,
 the core_clk trunk and the four-state reset check. The flow's stage `5_3_eco` repairs the
-clock trees, register clock-pin slew, signal slew and shift-mode hold on the routed database's extracted parasitics and
-routes again. Only SIGNOFF PASS from the command counts as signed off. Every stage runs at
+clock trees (delay cells the routed tree no longer needs, cells off their detours, leaf
+copies for far or slow register clock pins), signal slew and shift-mode hold on the routed
+database's extracted parasitics and routes again; stage `5_4_hold` then mends hold under
+8 ps on sign-off's extraction by threshold-voltage swaps of the launching registers, which
+change no wire. Only SIGNOFF PASS from the command counts as signed off. Every stage runs at
 14 threads (`FLOW_THREADS`), pinned because results repeat only at one thread count. The
 sixteenth run took 1 h 52 min from synthesis to GDS on this machine, 42 min of it in
-detailed routing and 40 min in the ECO, and 52 min for the ECO stage to GDS again with the
-clock-pin slew step. The whole sign-off run took 10 min beside the own checks' 30.
+detailed routing; the seventeenth run's ECO stage took 52 min and the hold stage 2 min. The
+whole sign-off run took 8 min beside the own checks' 24.
 
 After a new final database the committed abstracts under `views/` differ from the rebuilt
 ones, so the command's rebuilt check fails until they are copied from `build/handoff/` and
@@ -184,7 +186,7 @@ database writes them, and after a new final database they are copied from
 at every port budget, and is shown to fail on an abstract with one arc changed. The
 integration notes describe the views, the clocks, resets and scan chains the SoC must
 provide, and what the abstracts estimate. `make signoff` builds the views and runs the
-abstract check too. The committed abstracts are those of the sixteenth run's final
+abstract check too. The committed abstracts are those of the seventeenth run's final
 database, on which the abstract check passed all 56 port groups (tolerance 1.5 ps) and the
 sign-off run's rebuilt check passed 6 of 6. The abstracts carry no on-chip
 variation derate (doc/integration.rst gives the margin that the SoC must keep).
